@@ -93,11 +93,14 @@ frame to start. The errors are:
 * an unknown type (the packet is dropped),
 * a frame size out of range (both values are kept as they were),
 * a wrong packet length (data beats beyond the stated count are dropped, and a packet cut by a
-  header, by ``tlast`` or by a reset is short),
+  header or by an early ``tlast`` is short),
 * a data beat outside a packet.
 
-Frame size and threshold values are taken from the header, so an extra data beat after them
-only sets the error flag.
+The data beats of a packet of unknown type are dropped up to its ``tlast`` and set no further
+error. Frame size and threshold values take effect at the header, so an extra data beat after them
+only sets the error flag. Feature beats do not end an open packet, and do not count as its data
+beats. A reset clears a pending error. The rest of a packet cut by a reset then arrives as data
+beats outside a packet, which set the error again.
 
 Scales
 ~~~~~~

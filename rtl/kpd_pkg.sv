@@ -59,7 +59,7 @@ package kpd_pkg;
     logic [7:0]  threshold;
     logic        scale_set;
     logic        scale_default;
-    logic [15:0] sequence;
+    logic [15:0] frame_number;
     logic        closed;    // no further cell of this frame will come
     logic        has_cells;
     logic [5:0]  end_row;   // last complete cell, valid once closed and has_cells

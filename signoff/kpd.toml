@@ -10,12 +10,10 @@ gds = "build/flow/final/kpd.gds"
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/kpd.sdc"]
-vars = { KPD_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/kpd.sdc"]
-vars = { KPD_MODE = "shift" }
 
 [[macro]]
 name = "fakeram7_256x256"

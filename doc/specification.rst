@@ -1,0 +1,267 @@
+Buckram-KPD specification
+=========================
+
+Buckram-KPD is the keypoint engine of the tracking-camera processor. For each 640 x 480 frame it
+takes the NPU's backbone features (80 x 60 cells of 8 x 8 pixels, one 128-channel INT8 vector a
+cell), computes the heatmap and descriptor heads, selects up to eight keypoints per cell row and
+sends each with a 64-channel INT8 descriptor to the tracking DSP. It is one flat ASAP7 hard macro
+clocked at 1.0 GHz at the SS corner, with nine fakeram7_256x256 SRAMs.
+
+What the ports do is in the Buckram-KPD interface document, and the exact arithmetic is in the
+Arithmetic document. This document gives the structure, the sizes and the margins behind them.
+
+Data flow
+---------
+
+One cell moves through seven units, each a module of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Unit
+     - Function
+     - Rate at a dot width of 32
+   * - ``kpd_ingress``
+     - stream port and skid register, packet parser, settings and frame table, two 1,024-bit cell
+       buffers, weight and scale writes
+     - one beat a cycle
+   * - ``kpd_head_array``
+     - weight reads, 32 INT8 products a cycle, carry-save sum, INT32 accumulate
+     - one channel every 4 cycles, 516 cycles a cell
+   * - ``kpd_requant``
+     - per-channel scale and shift, round half to even, saturation to INT8
+     - one value a cycle
+   * - ``kpd_softmax``
+     - maximum, table exponential, sum, reciprocal, 64 scores
+     - one cell a cell time
+   * - ``kpd_select``
+     - score storage, threshold, border, 5 x 5 non-maximum suppression, best eight a band, band
+       queue of two
+     - about 32 cycles a cell
+   * - ``kpd_descriptor``
+     - descriptor storage, bilinear sampling, L2 norm, INT8 rounding
+     - about 40 cycles a point
+   * - ``kpd_egress``
+     - five-beat records, trailers, reset record
+     - one beat a cycle
+
+The SRAMs, clock gates and the reset synchronizer sit behind the wrappers ``kpd_sram``,
+``kpd_clock_gate`` and ``kpd_reset_sync``.
+
+Head array and sizing
+~~~~~~~~~~~~~~~~~~~~~
+
+The dot width ``W`` (``DOT_WIDTH`` in ``kpd_pkg``) sets the size. The array computes ``G`` output
+channels at once with ``L`` lanes each, ``W = G x L``.
+
+=========== ===== ===== ================= ====================== =======================
+``W``       ``G`` ``L`` Cycles a cell     Frame (4,800 cells)    Weight macros read
+=========== ===== ===== ================= ====================== =======================
+24          3     8     688               3.30 ms                together, every 4 cycles
+32          1     32    516               2.48 ms                in turn, every cycle
+48          3     16    344               1.65 ms                together, every 2 cycles
+=========== ===== ===== ================= ====================== =======================
+
+Four cameras at 60 frames/s allow 4.17 ms a frame, so every width meets the rate. A cell takes
+``129 x 128 / W`` cycles with no idle slot between cells, also across row and frame boundaries.
+
+At ``G = 1`` the three weight macros are read in turn (output channel ``c`` lives in macro
+``c / 43``), and a 3:1 multiplexer with an AND for operand isolation feeds the weight register. At
+``G = 3`` group ``g`` computes channel ``43g + r`` in round ``r`` from macro ``g``. The per-channel
+scales live in spare words of the macro after the one that holds the channel's weights, so they
+are read in slots where that macro is idle. This saves the 3,000 to 5,700 flops that shadow and
+active scale registers would need.
+
+Settings and frames
+~~~~~~~~~~~~~~~~~~~
+
+The ingress keeps shadow settings that configuration packets write. When a frame's first beat is
+accepted, the shadow settings are copied into one of two frame table entries, selected by the low
+bit of the frame's sequence number, and every cell carries that bit. Each unit reads the entry of
+the cell it is working on, so a frame keeps its own settings to its trailer however many packets
+follow it. An entry is freed when its frame's trailer has been sent. A beat that starts a third
+frame waits until then, which needs no further input, so it cannot deadlock.
+
+The entry also records where the frame was closed and its trailer flags. The selection uses the
+close position to end a frame that was closed early.
+
+Storage and slot ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 34 40
+
+   * - Instance
+     - Count
+     - Contents
+     - Map
+   * - ``u_weight_sram_0`` to ``_2``
+     - 3
+     - weights, 129 x 128 bytes, and two scale sets
+     - macro ``m`` holds channels ``43m`` to ``43m + 42``, four words each, word ``k`` holding input
+       channels ``32k`` to ``32k + 31``; words 172 to 193 hold the two scale sets of the channels
+       of macro ``m - 1`` (mod 3), four channels a word
+   * - ``u_score_sram_0``, ``_1``
+     - 2
+     - 8-bit scores of three cell rows
+     - macro 0 holds pixel rows 0 to 3 of a cell, macro 1 rows 4 to 7, at address
+       ``slot x 80 + column``
+   * - ``u_desc_sram_0`` to ``_3``
+     - 4
+     - INT8 coarse descriptors of four cell rows
+     - bank ``2 x (row parity) + (column parity)``, two words a cell
+
+Rows are mapped to slots by a running row count kept in the ingress (three score slots, four
+descriptor slots), so frames of any height reuse the slots without a gap. A score slot column is
+free once the selection has passed every cell that reads it. A descriptor slot holding row ``j`` is
+free once band ``j + 1`` has been sampled (band ``j`` when ``j`` is the frame's last row). A band is
+sampled only after its scores are selected and the descriptor words of the last cell below it are
+written. When the DSP stalls, the sampler stops, the band queue fills, the selection stops, the head
+array stops at the next cell whose slots are not free, and ``s_axis_tready`` falls. Nothing is
+overwritten or dropped.
+
+The SRAMs keep their contents through reset. The wrapper holds ``ce_in`` low while ``scan_en`` is
+high, so shift never reads or writes them.
+
+Latency
+-------
+
+The limit is 2,048 cycles from the last beat of cell row ``r + 1`` (or the end of the frame) to the
+first beat of band ``r``'s first record, with the egress never stalled. The worst case is the end of
+a frame, where two bands close together. Every step is charged in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 13 13 14
+
+   * - Step
+     - W = 24
+     - W = 32
+     - W = 48
+   * - head array finishes the cell in flight and the last cell
+     - 1,376
+     - 1,032
+     - 688
+   * - softmax and score write of the last cell
+     - 150
+     - 150
+     - 150
+   * - selection of the last four cells (two bands)
+     - 128
+     - 128
+     - 128
+   * - band hand-off
+     - 10
+     - 10
+     - 10
+   * - eight points of the upper band, sampled and sent
+     - 320
+     - 320
+     - 320
+   * - first point of the last band
+     - 40
+     - 40
+     - 40
+   * - total
+     - 2,024
+     - 1,680
+     - 1,336
+
+At a width of 24 the margin is 24 cycles, so 24 is not chosen without a new budget.
+
+Clocks, reset and test
+----------------------
+
+There is one clock domain. ``rst_n`` passes through two plain flops, so the block changes its
+handshakes only after a clock edge even when the chip resets it alone. These two flops are the only
+ones off the scan chains. Every other flop resets synchronously or not at all, and the
+synchronizer's output also holds ``s_axis_tready`` and ``m_axis_tvalid`` low.
+
+Clock gating is in two levels. A coarse gate near the root of each unit stops its subtree when the
+unit is idle, and fine gates serve register groups under it. Enables come from flops, and the
+synchronized reset forces every enable on so that the reset reaches gated flops. The requirement is
+90% of flops behind a gate, but the idle budget sets the target. Each ungated flop costs about
+1.6 fJ a cycle, so an idle power of 15% of full load allows only about 300 of them, and we aim at
+97%.
+
+For scan every flop but the synchronizer's is swapped to SDFH after synthesis and stitched by
+placement into eight balanced chains. SDFH has only an inverting output, so the chains invert.
+``scan_en`` is also the test enable of every clock gate.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area (fill, decap and taps aside) over the core area that the
+macro footprints leave free, and the requirement is 53%. The sign-off tool's utilization counts the
+macros too and reads about 80%, so the floorplan check reports this definition.
+
+The outline is a 1.2:1 rectangle, long side west to east. With a standard-cell area ``A`` and nine
+macros of 33.25 x 84 um (25,137 um2), the core is ``A / 0.53 + 25,137`` um2. The macros stand
+upright in five columns against the north and south edges, with their M4 pins facing the logic that
+they serve.
+
+=================== ======= ======= ===============================
+Column, west to east North   South   Pins face
+=================== ======= ======= ===============================
+1                   W0      W1      east, into the head channel
+2                   W2      free    west, into the head channel
+3                   S0      S1      west, into the score channel
+4                   D0      D1      east, into the post channel
+5                   D2      D3      west, into the post channel
+=================== ======= ======= ===============================
+
+The head channel between columns 1 and 2 holds the ingress, cell buffers and head array, the score
+channel between columns 2 and 3 the requantizer, softmax and selection, and the post channel between
+columns 4 and 5 the descriptor writes, sampler and egress. Columns 3 and 4 stand back to back. The
+gap between the north and south rows carries the two streams. Ingress pins sit on the west edge at
+mid-height, egress pins on the east edge at mid-height, and clock, reset and scan pins on the south
+edge.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 and M6 straps run over the cells, M5 also over the macros' M4 pins,
+and M7 straps join them to the chip grid's M8 and M9 straps. Signals stay on M2 to M7. For IR drop
+each rail is fed at bump sites on M9, a VDD and a VSS bump every 50 um in a staggered array, with
+each macro taken at 2 mW. The limit is 3% per rail.
+
+Timing
+------
+
+The constraints are in ps and fF, with 5% derates on cells and nets, 10% on the SRAMs (which have a
+typical view only), 30 ps setup and 8 ps hold uncertainty. Hold is checked at TT and FF as well as
+SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Plan
+   * - weight read
+     - SRAM clock early, about 240 ps clock to output, 3:1 multiplexer and isolation AND straight
+       into the weight register
+   * - multiply and sum
+     - Booth partial products and a carry-save tree over two stages, one carry-propagate adder
+   * - INT32 accumulate
+     - a single cycle fed from a register
+   * - softmax
+     - table exponential, running sum, iterative reciprocal, each a stage
+   * - reciprocal square root
+     - table seed and one Newton step, pipelined
+   * - clock-gate enables
+     - from flops, gates placed next to their groups
+   * - ports
+     - registered on both sides, no path from an input port to an output port
+
+Synthesis maps to LVT and RVT, and repair may use SLVT, which must stay at or below 28% of the
+cells.
+
+Power
+-----
+
+Power is read at TT with testbench activity on the final netlist, at full load (cells back to back),
+half load (cells at half that rate) and idle. Idle standard-cell power must be at most 15% of full
+load and half load at most 60%.
