@@ -552,11 +552,14 @@ module kpd_sampler
   // p = floor(log2 N) / 2 from the leading nonzero bit pair, and the mantissa a = N x 2^(14 - 2p).
   logic [4:0]  exponent_next;
   logic [15:0] window;
+  logic [37:0] accumulator_pairs;   // one zero bit on top, so every pair is in range
+
+  assign accumulator_pairs = {1'b0, accumulator};
 
   always_comb begin
     exponent_next = '0;
     for (int pair = 0; pair < 19; pair++) begin
-      if (|accumulator[2 * pair +: 2])
+      if (|accumulator_pairs[2 * pair +: 2])
         exponent_next = 5'(pair);
     end
     window = 16'({accumulator, 14'b0} >> {exponent_next, 1'b0});
