@@ -61,3 +61,43 @@ flow-check: $(FLOW_DB)/4_4_place.odb
 
 flow-ci: flow-check flow-report
 # END PHYSICAL FLOW
+
+# MODEL AND CASES
+PYTHON ?= python3
+
+.PHONY: cases cases-check model-test
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# The committed cases must be what the generator writes now.
+cases-check:
+	$(PYTHON) model/gen_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# SIGN-OFF
+SIGNOFF_JOBS ?= 8
+
+.PHONY: function early constraints-check ci-flow ci
+
+function:
+	signoff run signoff/kpd.toml --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+early: $(FLOW_DB)/4_2_global_place.odb
+	signoff run signoff/kpd.toml --early $< --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+constraints-check: $(FLOW_DB)/4_2_global_place.odb
+	CHECK_DB=$< openroad -no_init -exit -threads $(FLOW_THREADS) scripts/check_constraints.tcl
+
+floorplan-check-placed: $(FLOW_DB)/4_2_global_place.odb
+	CHECK_DB=$< openroad -no_init -exit -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+# CI places without timing, so its databases are not the production ones.
+ci-flow: export KPD_FAST_PLACE = 1
+ci-flow:
+	$(MAKE) constraints-check floorplan-check-placed early
+
+ci: cases-check model-test function ci-flow

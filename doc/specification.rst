@@ -41,7 +41,7 @@ One cell moves through seven units, each a module of its own.
      - about 32 cycles a cell
    * - ``kpd_descriptor``
      - descriptor storage, bilinear sampling, L2 norm, INT8 rounding
-     - about 40 cycles a point
+     - 49 cycles a point
    * - ``kpd_egress``
      - five-beat records, trailers, reset record
      - one beat a cycle
@@ -130,7 +130,9 @@ Latency
 
 The limit is 2,048 cycles from the last beat of cell row ``r + 1`` (or the end of the frame) to the
 first beat of band ``r``'s first record, with the egress never stalled. The worst case is the end of
-a frame, where two bands close together. Every step is charged in full.
+a frame, where two bands close together. Every step is charged in full. The sampler has four lanes
+and takes 49 cycles a point in steady state, with 57 cycles from a band's hand-off to its first
+record.
 
 .. list-table::
    :header-rows: 1
@@ -157,19 +159,39 @@ a frame, where two bands close together. Every step is charged in full.
      - 10
      - 10
    * - eight points of the upper band, sampled and sent
-     - 320
-     - 320
-     - 320
+     - 392
+     - 392
+     - 392
    * - first point of the last band
-     - 40
-     - 40
-     - 40
+     - 57
+     - 57
+     - 57
    * - total
-     - 2,024
-     - 1,680
-     - 1,336
+     - 2,113
+     - 1,769
+     - 1,425
 
-At a width of 24 the margin is 24 cycles, so 24 is not chosen without a new budget.
+The softmax needs 93 cycles from the last logit to the score write, and the selection about 32
+cycles a cell, so the table's charges hold with margin.
+
+Sizing
+------
+
+The dot width was set from the trial synthesis, with clock gates and the flow's threshold voltages.
+
+=========== ============ =========================================================
+``W``       Cells        Note
+=========== ============ =========================================================
+24          66,793       latency budget of 2,113 cycles misses the 2,048 limit
+32          69,771       chosen
+48          75,082
+=========== ============ =========================================================
+
+The width changes the count by only a few percent, because the selection, softmax, descriptor and
+cell buffers do not scale with it. Every width lies above the estimate of 50,000 cells. A width of 24
+comes nearest, but its budget misses the latency limit when every step is charged in full, so the
+width stays at 32. The counts at 24 and 48 come from the RTL before the sampler's leading-pair fix,
+which changes a handful of cells.
 
 Clocks, reset and test
 ----------------------

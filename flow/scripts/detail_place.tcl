@@ -7,4 +7,7 @@ optimize_mirroring
 detailed_placement
 check_placement -verbose
 
+# New buffers and resized cells join the supplies
+global_connect
+
 write_db $db_dir/4_4_place.odb

@@ -6,7 +6,7 @@ foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram7_256x256.lef
-read_verilog build/flow/results/asap7/kpd/base/1_synth.v
+read_verilog $flow_build/results/asap7/kpd/base/1_synth.v
 link_design kpd
 read_sdc $sdc_file
 

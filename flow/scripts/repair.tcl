@@ -18,4 +18,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# New buffers and resized cells join the supplies
+global_connect
+
 write_db $db_dir/4_3_repair.odb

@@ -3,8 +3,12 @@ if {[info exists ::env(FLOW_HOME)]} {
   set platform_dir $::env(FLOW_HOME)/platforms/asap7
 }
 set lib_dir $platform_dir/lib/NLDM
-set db_dir build/flow/db
-set report_dir build/flow/report
+set flow_build build/flow
+if {[info exists ::env(KPD_BUILD)]} {
+  set flow_build $::env(KPD_BUILD)
+}
+set db_dir $flow_build/db
+set report_dir $flow_build/report
 set sdc_file flow/constraints/kpd.sdc
 file mkdir $db_dir $report_dir
 
