@@ -504,6 +504,29 @@ CORNER_PEAKS = [
 
 CORNER_THRESHOLD_PEAKS = [(36, 20, -33), (52, 19, -32)]
 
+# Eight points a band, whose corner columns change from each point to the next in send order
+SAMPLING_PEAKS = [
+    (4, 5, 112),
+    (7, 5, 68),
+    (10, 5, 110),
+    (13, 5, 100),
+    (16, 5, 21),
+    (19, 5, 75),
+    (22, 5, 44),
+    (25, 5, 114),
+    (4, 9, 90),
+    (7, 9, 97),
+    (10, 9, 111),
+    (13, 9, 57),
+    (16, 9, 65),
+    (19, 9, 56),
+    (22, 9, 39),
+    (25, 9, 26),
+]
+
+SAMPLING_FRAMES = 16
+SAMPLING_GAP = 1119
+
 CORNER_BANDS = {
     0: {(4, 4), (13, 6), (26, 5), (47, 5), (66, 7), (75, 6)},
     1: {(4, 14), (10, 9), (20, 12), (25, 9), (29, 14), (33, 9), (44, 11), (50, 9), (61, 13), (67, 10), (74, 9)},
@@ -543,6 +566,17 @@ def case_corners():
     stim.frame_size(2, 2)
     stim.threshold(0)
     stim.frame(identity_features(plateau, rng.integers(-128, 128, (2, 2, DESCRIPTOR))))
+
+    # descriptor writes against corner reads
+    # Each frame's first cell is held back long enough that the head array waits for it, so that
+    # its descriptor writes fall in the sampling of the previous frame's last band. One more cycle
+    # of gap a frame steps them across the corner reads, which have to wait for a write.
+    stim.frame_size(4, 2)
+    stim.threshold(5)
+    for k in range(SAMPLING_FRAMES):
+        coarse = rng.integers(-128, 128, (2, 4, DESCRIPTOR))
+        features = peak_features(rng, 4, 2, peaks=SAMPLING_PEAKS, coarse=coarse)
+        stim.frame(features, gaps=lambda n, k=k: SAMPLING_GAP + k if n == 0 else 0)
     text = [
         "Identity weights with unity scales, so each logit is a feature byte and the dustbin is 0.",
         "A 10 x 4 frame of crafted peaks: a plateau and ties across cell and band boundaries (the first",
@@ -551,6 +585,9 @@ def case_corners():
         "scores equal to and one above the threshold, a zero descriptor, a one-hot descriptor at full",
         "scale (-127), and the best point of a band in the last two cell columns and at the frame's end.",
         "Then a 2 x 2 frame of one plateau with threshold 0, which has no point.",
+        "Then sixteen 4 x 2 frames with eight points in each band, the points alternating between",
+        "corner columns. Each first cell is offered one cycle later than in the frame before, so its",
+        "descriptor writes step across the corner reads of the previous frame's last band.",
     ]
     return stim, text
 
@@ -575,6 +612,14 @@ def check_corners(model):
     assert len({found[1][k][0] for k in range(0, 3)}) == 1
     assert len({found[1][k][0] for k in range(3, 7)}) == 1
     assert model.frames[1].count == 0
+    assert len(model.frames) == 2 + SAMPLING_FRAMES
+    for frame in model.frames[2:]:
+        order = []
+        for band in range(2):
+            points = band_candidates(frame.scores, frame.width, frame.height, frame.threshold, band)
+            assert len(points) == 8, (frame.sequence, band, points)
+            order += [(2 * x - 7) >> 4 for _, x, _ in points]
+        assert all(order[k] != order[k + 1] for k in range(len(order) - 1)), (frame.sequence, order)
 
 
 def case_halfload():
