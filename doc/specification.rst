@@ -41,7 +41,7 @@ One cell moves through seven units, each a module of its own.
      - about 32 cycles a cell
    * - ``kpd_descriptor``
      - descriptor storage, bilinear sampling, L2 norm, INT8 rounding
-     - 49 cycles a point
+     - 53 cycles a point
    * - ``kpd_egress``
      - five-beat records, trailers, reset record
      - one beat a cycle
@@ -131,8 +131,8 @@ Latency
 The limit is 2,048 cycles from the last beat of cell row ``r + 1`` (or the end of the frame) to the
 first beat of band ``r``'s first record, with the egress never stalled. The worst case is the end of
 a frame, where two bands close together. Every step is charged in full. The sampler has four lanes
-and takes 49 cycles a point in steady state, with 57 cycles from a band's hand-off to its first
-record.
+and takes 53 cycles a point in steady state, with about 61 cycles from a band's hand-off to its
+first record.
 
 .. list-table::
    :header-rows: 1
@@ -159,17 +159,17 @@ record.
      - 10
      - 10
    * - eight points of the upper band, sampled and sent
-     - 392
-     - 392
-     - 392
+     - 424
+     - 424
+     - 424
    * - first point of the last band
-     - 57
-     - 57
-     - 57
+     - 61
+     - 61
+     - 61
    * - total
-     - 2,113
-     - 1,769
-     - 1,425
+     - 2,149
+     - 1,805
+     - 1,461
 
 The softmax needs 93 cycles from the last logit to the score write, and the selection about 32
 cycles a cell, so the table's charges hold with margin.
@@ -182,7 +182,7 @@ The dot width was set from the trial synthesis, with clock gates and the flow's 
 =========== ============ =========================================================
 ``W``       Cells        Note
 =========== ============ =========================================================
-24          66,793       latency budget of 2,113 cycles misses the 2,048 limit
+24          66,793       latency budget of 2,149 cycles misses the 2,048 limit
 32          69,771       chosen
 48          75,082
 =========== ============ =========================================================

@@ -45,21 +45,23 @@ module kpd_sampler
   localparam int GROUP_BITS = $clog2(POINT_SLICES);
 
   // POINT SCHEDULE
-  // Steps of one point. Only the three read steps and the record reservation can hold.
+  // Steps of one point. Only the three read steps and the record reservation can hold. A slice
+  // reaches the accumulator six cycles after its issue step, and a direct multiply gives its
+  // product three steps after its own.
   localparam int STEP_LOAD = 0;
   localparam int STEP_SETUP = 1;
   localparam int STEP_READ_FIRST = 2;
   localparam int STEP_FIRST_PASS = 4;
   localparam int STEP_READ_SECOND = STEP_FIRST_PASS + WORD_SLICES - 2;
-  localparam int STEP_NORM = STEP_FIRST_PASS + POINT_SLICES + 4;
+  localparam int STEP_NORM = STEP_FIRST_PASS + POINT_SLICES + 6;
   localparam int STEP_SEED = STEP_NORM + 1;
   localparam int STEP_MULTIPLY_A = STEP_NORM + 2;
-  localparam int STEP_MULTIPLY_B = STEP_NORM + 4;
-  localparam int STEP_SUM = STEP_NORM + 6;
-  localparam int STEP_DIFFERENCE = STEP_NORM + 7;
-  localparam int STEP_MULTIPLY_C = STEP_NORM + 8;
-  localparam int STEP_SECOND_PASS = STEP_NORM + 9;
-  localparam int STEP_INVERSE = STEP_NORM + 10;
+  localparam int STEP_MULTIPLY_B = STEP_NORM + 5;
+  localparam int STEP_SUM = STEP_NORM + 8;
+  localparam int STEP_DIFFERENCE = STEP_NORM + 9;
+  localparam int STEP_MULTIPLY_C = STEP_NORM + 10;
+  localparam int STEP_SECOND_PASS = STEP_NORM + 11;
+  localparam int STEP_INVERSE = STEP_NORM + 13;
   localparam int STEP_READ_THIRD = STEP_SECOND_PASS + WORD_SLICES - 2;
   localparam int STEP_LAST = STEP_SECOND_PASS + POINT_SLICES - 1;
 
@@ -87,12 +89,16 @@ module kpd_sampler
   logic                    clk_point;
   logic                    clk_setup;
   logic                    clk_corner;
+  logic                    clk_select;
   logic                    clk_blend;
   logic                    clk_vertical;
+  logic                    clk_operand;
   logic                    clk_multiply;
   logic                    clk_product;
+  logic                    clk_scale;
   logic                    clk_round;
   logic                    clk_accumulator;
+  logic                    clk_resolve;
   logic                    clk_norm;
   logic                    clk_seed;
   logic                    clk_sum;
@@ -123,6 +129,11 @@ module kpd_sampler
 
   // PIPELINE CONTROL
   logic                    issue_valid;
+  logic                    select_valid;
+  logic [GROUP_BITS-1:0]   select_group;
+  logic                    select_pass2;
+  logic                    select_first;
+  logic                    select_last;
   logic                    blend_valid;
   logic [GROUP_BITS-1:0]   blend_group;
   logic                    blend_pass2;
@@ -133,17 +144,26 @@ module kpd_sampler
   logic                    vertical_pass2;
   logic                    vertical_first;
   logic                    vertical_last;
-  logic                    multiply_valid;
+  logic                    operand_valid;
+  logic                    operand_direct;
+  logic [GROUP_BITS-1:0]   operand_group;
+  logic                    operand_pass2;
+  logic                    operand_first;
+  logic                    operand_last;
+  logic                    multiply_accumulate;
+  logic                    multiply_round;
   logic                    multiply_direct;
   logic [GROUP_BITS-1:0]   multiply_group;
   logic                    multiply_pass2;
   logic                    multiply_first;
   logic                    multiply_last;
-  logic                    product_accumulate;
+  logic                    resolve_valid;
   logic                    product_round;
   logic [GROUP_BITS-1:0]   product_group;
-  logic                    product_first;
   logic                    product_last;
+  logic                    scale_round;
+  logic [GROUP_BITS-1:0]   scale_group;
+  logic                    scale_last;
   logic [POINT_SLICES-1:0] round_select;
   logic                    round_last;
 
@@ -156,10 +176,12 @@ module kpd_sampler
 
   // CORNERS AND LANES
   logic [3:0][255:0]       corner;
-  logic [SAMPLE_LANES-1:0][37:0] product;
+  logic [SAMPLE_LANES-1:0][30:0] product;
+  logic [SAMPLE_LANES-1:0][1:0][30:0] product_rows;
   logic [SAMPLE_LANES-1:0][7:0]  result;
 
   // INVERSE ROOT
+  logic [1:0][36:0]        accumulator_rows;  // carry-save squared norm
   logic [36:0]             accumulator;
   logic [4:0]              exponent;
   logic [15:0]             mantissa;
@@ -471,22 +493,25 @@ module kpd_sampler
     end
 
     kpd_sample_lane u_lane (
+      .clk_select    (clk_select),
       .clk_blend     (clk_blend),
       .clk_vertical  (clk_vertical),
+      .clk_operand   (clk_operand),
       .clk_multiply  (clk_multiply),
       .clk_product   (clk_product),
+      .clk_scale     (clk_scale),
       .clk_round     (clk_round),
       .corner        (lane_corner),
       .column_weight (column_weight),
       .row_weight    (row_weight),
-      .normalize     (vertical_pass2),
+      .pass2         (blend_pass2),
       .inverse_root  (inverse_root),
       .direct        (lane_direct),
       .direct_left   (seed),
       .direct_right  (lane_right),
-      .scale         (multiply_pass2),
       .exponent      (exponent),
       .product       (product[lane]),
+      .product_rows  (product_rows[lane]),
       .result        (result[lane])
     );
   end
@@ -496,56 +521,94 @@ module kpd_sampler
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      select_valid <= 1'b0;
       blend_valid <= 1'b0;
       vertical_valid <= 1'b0;
-      multiply_valid <= 1'b0;
+      operand_valid <= 1'b0;
+      operand_direct <= 1'b0;
+      multiply_accumulate <= 1'b0;
+      multiply_round <= 1'b0;
       multiply_direct <= 1'b0;
-      product_accumulate <= 1'b0;
+      resolve_valid <= 1'b0;
       product_round <= 1'b0;
+      scale_round <= 1'b0;
       round_select <= '0;
       round_last <= 1'b0;
     end
     else begin
-      blend_valid <= issue_valid;
+      select_valid <= issue_valid;
+      blend_valid <= select_valid;
       vertical_valid <= blend_valid;
-      multiply_valid <= vertical_valid;
-      multiply_direct <= direct_enable;
-      product_accumulate <= multiply_valid && !multiply_pass2;
-      product_round <= multiply_valid && multiply_pass2;
-      round_select <= product_round ? POINT_SLICES'(1) << product_group : '0;
-      round_last <= product_round && product_last;
+      operand_valid <= vertical_valid;
+      operand_direct <= direct_enable;
+      multiply_accumulate <= operand_valid && !operand_pass2;
+      multiply_round <= operand_valid && operand_pass2;
+      multiply_direct <= operand_direct;
+      resolve_valid <= multiply_accumulate;
+      product_round <= multiply_round;
+      scale_round <= product_round;
+      round_select <= scale_round ? POINT_SLICES'(1) << scale_group : '0;
+      round_last <= scale_round && scale_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    blend_group <= issue_group;
-    blend_pass2 <= issue_pass2;
-    blend_first <= issue_first;
-    blend_last <= issue_last;
+    select_group <= issue_group;
+    select_pass2 <= issue_pass2;
+    select_first <= issue_first;
+    select_last <= issue_last;
+    blend_group <= select_group;
+    blend_pass2 <= select_pass2;
+    blend_first <= select_first;
+    blend_last <= select_last;
     vertical_group <= blend_group;
     vertical_pass2 <= blend_pass2;
     vertical_first <= blend_first;
     vertical_last <= blend_last;
-    multiply_group <= vertical_group;
-    multiply_pass2 <= vertical_pass2;
-    multiply_first <= vertical_first;
-    multiply_last <= vertical_last;
+    operand_group <= vertical_group;
+    operand_pass2 <= vertical_pass2;
+    operand_first <= vertical_first;
+    operand_last <= vertical_last;
+    multiply_group <= operand_group;
+    multiply_pass2 <= operand_pass2;
+    multiply_first <= operand_first;
+    multiply_last <= operand_last;
     product_group <= multiply_group;
-    product_first <= multiply_first;
     product_last <= multiply_last;
+    scale_group <= product_group;
+    scale_last <= product_last;
   end
 
   // SQUARED NORM
-  logic [36:0] square_sum;
+  // The squares are summed from the carry-save products and kept in carry-save form, and the
+  // carries are resolved in the next cycle.
+  logic [2*SAMPLE_LANES+1:0][36:0] square_terms;
+  logic [1:0][36:0]                square_rows;
 
   always_comb begin
-    square_sum = product_first ? '0 : accumulator;
-    for (int lane = 0; lane < SAMPLE_LANES; lane++)
-      square_sum = square_sum + {6'd0, product[lane][30:0]};
+    for (int lane = 0; lane < SAMPLE_LANES; lane++) begin
+      square_terms[2*lane] = 37'(product_rows[lane][0]);
+      square_terms[2*lane+1] = 37'(product_rows[lane][1]);
+    end
+    square_terms[2*SAMPLE_LANES] = multiply_first ? '0 : accumulator_rows[0];
+    square_terms[2*SAMPLE_LANES+1] = multiply_first ? '0 : accumulator_rows[1];
   end
 
+  kpd_carry_save_tree #(
+    .INPUT_ROWS  (2 * SAMPLE_LANES + 2),
+    .OUTPUT_ROWS (2),
+    .WIDTH       (37)
+  ) u_square_tree (
+    .rows_in  (square_terms),
+    .rows_out (square_rows)
+  );
+
   always_ff @(posedge clk_accumulator) begin
-    accumulator <= square_sum;
+    accumulator_rows <= square_rows;
+  end
+
+  always_ff @(posedge clk_resolve) begin
+    accumulator <= accumulator_rows[0] + accumulator_rows[1];
   end
 
   // INVERSE ROOT
@@ -698,12 +761,17 @@ module kpd_sampler
                 || band_ready
                 || release_valid
                 || capture
+                || select_valid
                 || blend_valid
                 || vertical_valid
-                || multiply_valid
+                || operand_valid
+                || operand_direct
+                || multiply_accumulate
+                || multiply_round
                 || multiply_direct
-                || product_accumulate
+                || resolve_valid
                 || product_round
+                || scale_round
                 || (|round_select)
                 || record_valid;
 
@@ -740,9 +808,17 @@ module kpd_sampler
     .gated_clk   (clk_corner)
   );
 
-  kpd_clock_gate u_clock_gate_blend (
+  kpd_clock_gate u_clock_gate_select (
     .clk         (clk),
     .enable      (issue_enable),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_select)
+  );
+
+  kpd_clock_gate u_clock_gate_blend (
+    .clk         (clk),
+    .enable      (select_valid),
     .force_on    (rst),
     .test_enable (scan_en),
     .gated_clk   (clk_blend)
@@ -756,9 +832,17 @@ module kpd_sampler
     .gated_clk   (clk_vertical)
   );
 
-  kpd_clock_gate u_clock_gate_multiply (
+  kpd_clock_gate u_clock_gate_operand (
     .clk         (clk),
     .enable      (vertical_valid | direct_enable),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_operand)
+  );
+
+  kpd_clock_gate u_clock_gate_multiply (
+    .clk         (clk),
+    .enable      (operand_valid | operand_direct),
     .force_on    (rst),
     .test_enable (scan_en),
     .gated_clk   (clk_multiply)
@@ -766,15 +850,23 @@ module kpd_sampler
 
   kpd_clock_gate u_clock_gate_product (
     .clk         (clk),
-    .enable      (multiply_valid | multiply_direct),
+    .enable      (multiply_round | multiply_direct),
     .force_on    (rst),
     .test_enable (scan_en),
     .gated_clk   (clk_product)
   );
 
-  kpd_clock_gate u_clock_gate_round (
+  kpd_clock_gate u_clock_gate_scale (
     .clk         (clk),
     .enable      (product_round),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_scale)
+  );
+
+  kpd_clock_gate u_clock_gate_round (
+    .clk         (clk),
+    .enable      (scale_round),
     .force_on    (rst),
     .test_enable (scan_en),
     .gated_clk   (clk_round)
@@ -782,10 +874,18 @@ module kpd_sampler
 
   kpd_clock_gate u_clock_gate_accumulator (
     .clk         (clk),
-    .enable      (product_accumulate),
+    .enable      (multiply_accumulate),
     .force_on    (rst),
     .test_enable (scan_en),
     .gated_clk   (clk_accumulator)
+  );
+
+  kpd_clock_gate u_clock_gate_resolve (
+    .clk         (clk),
+    .enable      (resolve_valid),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (clk_resolve)
   );
 
   kpd_clock_gate u_clock_gate_norm (

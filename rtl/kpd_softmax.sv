@@ -110,10 +110,8 @@ module kpd_softmax
   logic [QUOTIENT_WIDTH-1:0]  reciprocal;
 
   logic        stage_c_valid;
-  logic [24:0] stage_c_high_0;
-  logic [24:0] stage_c_low_0;
-  logic [24:0] stage_c_high_1;
-  logic [24:0] stage_c_low_1;
+  logic [1:0][33:0] stage_c_rows_0;   // carry-save product
+  logic [1:0][33:0] stage_c_rows_1;
 
   logic [9:0]  product_0;         // bits 33 to 24 of the product
   logic [9:0]  product_1;
@@ -403,16 +401,45 @@ module kpd_softmax
       stage_c_valid <= stage_b_score;
   end
 
+  // The product is kept as two carry-save rows, and the carry propagation is left to stage D.
+  logic [QUOTIENT_WIDTH-1:0][33:0] partial_0;
+  logic [QUOTIENT_WIDTH-1:0][33:0] partial_1;
+  logic [1:0][33:0]                rows_0;
+  logic [1:0][33:0]                rows_1;
+
+  always_comb begin
+    for (int j = 0; j < QUOTIENT_WIDTH; j++) begin
+      partial_0[j] = reciprocal[j] ? 34'(stage_b_exponent_0) << j : '0;
+      partial_1[j] = reciprocal[j] ? 34'(stage_b_exponent_1) << j : '0;
+    end
+  end
+
+  kpd_carry_save_tree #(
+    .INPUT_ROWS  (QUOTIENT_WIDTH),
+    .OUTPUT_ROWS (2),
+    .WIDTH       (34)
+  ) u_product_tree_0 (
+    .rows_in  (partial_0),
+    .rows_out (rows_0)
+  );
+
+  kpd_carry_save_tree #(
+    .INPUT_ROWS  (QUOTIENT_WIDTH),
+    .OUTPUT_ROWS (2),
+    .WIDTH       (34)
+  ) u_product_tree_1 (
+    .rows_in  (partial_1),
+    .rows_out (rows_1)
+  );
+
   always_ff @(posedge clk_stage_c) begin
-    stage_c_high_0 <= stage_b_exponent_0 * reciprocal[17:9];
-    stage_c_low_0 <= stage_b_exponent_0 * reciprocal[8:0];
-    stage_c_high_1 <= stage_b_exponent_1 * reciprocal[17:9];
-    stage_c_low_1 <= stage_b_exponent_1 * reciprocal[8:0];
+    stage_c_rows_0 <= rows_0;
+    stage_c_rows_1 <= rows_1;
   end
 
   // STAGE D, SCORES
-  assign product_0 = 10'(({stage_c_high_0, 9'd0} + 34'(stage_c_low_0)) >> 24);
-  assign product_1 = 10'(({stage_c_high_1, 9'd0} + 34'(stage_c_low_1)) >> 24);
+  assign product_0 = 10'((stage_c_rows_0[0] + stage_c_rows_0[1]) >> 24);
+  assign product_1 = 10'((stage_c_rows_1[0] + stage_c_rows_1[1]) >> 24);
 
   // Pairs enter at the top, so pixel 0 ends in byte 0 after the last pair.
   always_ff @(posedge clk_scores) begin
