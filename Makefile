@@ -1,17 +1,19 @@
 # PHYSICAL FLOW
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD := build/flow
+# Another build folder (KPD_BUILD) lets a trial run beside the production one.
+FLOW_BUILD ?= build/flow
+export KPD_BUILD := $(FLOW_BUILD)
 FLOW_DB := $(FLOW_BUILD)/db
 FLOW_LOG := $(FLOW_BUILD)/log
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/kpd/base
 FLOW_NETLIST := $(FLOW_RESULTS)/1_synth.v
 FLOW_SCRIPTS := flow/scripts
-FLOW_THREADS := 8
+FLOW_THREADS ?= 8
 FLOW_SETUP := $(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/rc.tcl flow/constraints/kpd.sdc
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))
 
 OPENROAD_STAGE = mkdir -p $(FLOW_DB) $(FLOW_LOG) $(FLOW_BUILD)/report && \
 	/usr/bin/time -f '$(notdir $@): %e s, %M kB' openroad -no_init -exit -threads $(FLOW_THREADS) $(1) 2>&1 | tee $(FLOW_LOG)/$(basename $(notdir $@)).log; \
@@ -19,7 +21,7 @@ OPENROAD_STAGE = mkdir -p $(FLOW_DB) $(FLOW_LOG) $(FLOW_BUILD)/report && \
 
 SHELL := /bin/bash
 
-.PHONY: synth floorplan pdn place flow-report flow-check flow-ci
+.PHONY: synth floorplan pdn place cts route final flow-report flow-check flow-ci
 
 synth: $(FLOW_NETLIST)
 
@@ -60,6 +62,46 @@ flow-check: $(FLOW_DB)/4_4_place.odb
 	CHECK_DB=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
 flow-ci: flow-check flow-report
+
+FLOW_FINAL := $(FLOW_BUILD)/final
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+cts: $(FLOW_DB)/5_1_cts.odb
+route: $(FLOW_DB)/5_3_route.odb
+final: $(FLOW_FINAL)/kpd.gds
+
+$(FLOW_DB)/5_1_cts.odb: $(FLOW_DB)/4_4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)
+	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/cts.tcl)
+
+$(FLOW_DB)/5_2_grt.odb: $(FLOW_DB)/5_1_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)
+	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/global_route.tcl)
+
+$(FLOW_DB)/5_3_route.odb: $(FLOW_DB)/5_2_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SETUP)
+	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/detail_route.tcl)
+
+$(FLOW_FINAL)/kpd.odb: $(FLOW_DB)/5_3_route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)
+	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/final.tcl)
+
+# KLayout reads the LEF paths in its technology file from the DEF's folder, so a run-time copy of the
+# platform's file is written there. The fakeram has no layout in the kit and stays an empty cell.
+$(FLOW_FINAL)/kpd.gds: $(FLOW_FINAL)/kpd.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FLOW_FINAL)/klayout.lyt \
+	  --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(FLOW_PLATFORM)/lef/fakeram7_256x256.lef \
+	  --reference-dir $(FLOW_FINAL)
+	GDS_ALLOW_EMPTY=fakeram7_256x256 /usr/bin/time -f '$(notdir $@): %e s, %M kB' klayout -zz \
+	  -rd design_name=kpd \
+	  -rd in_def=$(FLOW_FINAL)/kpd.def \
+	  -rd in_files="$(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_FINAL)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOG)/kpd_gds.log; \
+	test $${PIPESTATUS[0]} -eq 0 && test -s $@
 # END PHYSICAL FLOW
 
 # MODEL AND CASES
@@ -89,10 +131,13 @@ function:
 early: $(FLOW_DB)/4_2_global_place.odb
 	signoff run signoff/kpd.toml --early $< --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-constraints-check: $(FLOW_DB)/4_2_global_place.odb
+$(FLOW_DB)/4_2_legal.odb: $(FLOW_DB)/4_2_global_place.odb $(FLOW_SCRIPTS)/legalize.tcl
+	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/legalize.tcl)
+
+constraints-check: $(FLOW_DB)/4_2_legal.odb
 	CHECK_DB=$< openroad -no_init -exit -threads $(FLOW_THREADS) scripts/check_constraints.tcl
 
-floorplan-check-placed: $(FLOW_DB)/4_2_global_place.odb
+floorplan-check-placed: $(FLOW_DB)/4_2_legal.odb
 	CHECK_DB=$< openroad -no_init -exit -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # CI places without timing, so its databases are not the production ones.

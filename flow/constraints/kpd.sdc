@@ -79,3 +79,9 @@ set_input_delay {*}$outside -max $south_budget $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 set_output_delay {*}$outside -max $south_budget $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
+
+# RESET
+# rst_n is asserted without regard to clk and enters only the two-flop synchronizer, so it keeps a one-cycle
+# bound without clock latency instead of a hold check.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {$mode eq "func" ? 1000 : 10000}]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,36 @@
+source flow/scripts/setup.tcl
+read_db $db_dir/5_1_cts.odb
+source flow/scripts/rc.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source flow/scripts/clock_report.tcl
+set_dont_use $dont_use_cells
+set_dont_use $slvt_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# LAYER ADJUSTMENTS
+# M2 and M3 carry the cells' pin access, so less of them is offered to global routing, which keeps detailed
+# routing short.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+
+# GLOBAL ROUTE
+# Without -allow_congestion any overflow stops the stage.
+pin_access
+global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+
+# ANTENNAS
+# The kit's LEF has no antenna rules and no diode cell, so the check should find nothing.
+set antenna_nets [check_antennas -report_file $report_dir/grt_antennas.rpt]
+if {$antenna_nets > 0} {
+  error "global_route: $antenna_nets nets break the antenna rules"
+}
+
+# TIMING
+estimate_parasitics -global_routing
+report_stage_timing grt
+report_clock_arrivals grt
+
+write_db $db_dir/5_2_grt.odb
