@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is at SS with 5% derates and 30 ps setup
+uncertainty, ideal clocks before the clock tree. Hold before the tree is at FF with ideal clocks.
+Area is the standard-cell area without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 0
+     - before ``f1ef9c5``
+     - placement
+     - -88.1
+     - -20.1
+     - -13.2
+     - 0 (estimate)
+     - not routed
+     - 13,239
+     - first flow pass on an eight-lane sampler, 83,497 cells; superseded, no record
+   * - 1
+     - ``e6965b9``
+     - placement
+     - -84.2
+     - -14.9
+     - -14.8
+     - not run
+     - not routed
+     - 11,017
+     - ``01_trial_placement.rst``
+   * - 2
+     - ``68186b7``
+     - placement
+     - +0.1
+     - 0.0
+     - -14.2
+     - not run
+     - not routed
+     - 10,572
+     - ``02_placement_after_pipelining.rst``
