@@ -21,13 +21,27 @@ OPENROAD_STAGE = mkdir -p $(FLOW_DB) $(FLOW_LOG) $(FLOW_BUILD)/report && \
 
 SHELL := /bin/bash
 
+# CONTENT STAMPS
+# A stage depends on a digest of its committed inputs, rewritten only when their content changes, so a
+# checkout laid anew over a kept build folder reruns only the stages whose inputs changed.
+STAMPS := $(FLOW_BUILD)/stamps
+stamp = $(STAMPS)/$(1).sha1
+define stamp_rule
+$(STAMPS)/$(1).sha1: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
+
 .PHONY: synth floorplan pdn place cts route final flow-report flow-check flow-ci
 
 synth: $(FLOW_NETLIST)
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-$(FLOW_NETLIST): flow/config.mk $(RTL_FILES)
+$(eval $(call stamp_rule,synth,flow/config.mk design.json $(RTL_FILES)))
+$(FLOW_NETLIST): $(call stamp,synth)
 	$(ORFS) RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(FLOW_DONT_USE)" synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $@
 
@@ -35,27 +49,34 @@ floorplan: $(FLOW_DB)/2_floorplan.odb
 pdn: $(FLOW_DB)/3_pdn.odb
 place: $(FLOW_DB)/4_4_place.odb
 
-$(FLOW_DB)/2_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,floorplan,$(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/2_floorplan.odb: $(FLOW_NETLIST) $(call stamp,floorplan)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/floorplan.tcl)
 
-$(FLOW_DB)/3_pdn.odb: $(FLOW_DB)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,pdn,$(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/3_pdn.odb: $(FLOW_DB)/2_floorplan.odb $(call stamp,pdn)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/pdn.tcl)
 
-$(FLOW_DB)/4_1_scan.odb: $(FLOW_DB)/3_pdn.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,scan,$(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/4_1_scan.odb: $(FLOW_DB)/3_pdn.odb $(call stamp,scan)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/scan_swap.tcl)
 
-$(FLOW_DB)/4_2_global_place.odb: $(FLOW_DB)/4_1_scan.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,global_place,$(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/pins.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/4_2_global_place.odb: $(FLOW_DB)/4_1_scan.odb $(call stamp,global_place)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/global_place.tcl)
 
-$(FLOW_DB)/4_3_repair.odb: $(FLOW_DB)/4_2_global_place.odb $(FLOW_SCRIPTS)/repair.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,repair,$(FLOW_SCRIPTS)/repair.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/4_3_repair.odb: $(FLOW_DB)/4_2_global_place.odb $(call stamp,repair)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/repair.tcl)
 
-$(FLOW_DB)/4_4_place.odb: $(FLOW_DB)/4_3_repair.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,detail_place,$(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/4_4_place.odb: $(FLOW_DB)/4_3_repair.odb $(call stamp,detail_place)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/detail_place.tcl)
 
 flow-report: $(FLOW_BUILD)/report/place_summary.txt
 
-$(FLOW_BUILD)/report/place_summary.txt: $(FLOW_DB)/4_4_place.odb $(FLOW_SCRIPTS)/report.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,report,$(FLOW_SCRIPTS)/report.tcl $(FLOW_SETUP)))
+$(FLOW_BUILD)/report/place_summary.txt: $(FLOW_DB)/4_4_place.odb $(call stamp,report)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/report.tcl)
 
 flow-check: $(FLOW_DB)/4_4_place.odb
@@ -70,16 +91,20 @@ cts: $(FLOW_DB)/5_1_cts.odb
 route: $(FLOW_DB)/5_3_route.odb
 final: $(FLOW_FINAL)/kpd.gds
 
-$(FLOW_DB)/5_1_cts.odb: $(FLOW_DB)/4_4_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,cts,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/5_1_cts.odb: $(FLOW_DB)/4_4_place.odb $(call stamp,cts)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/cts.tcl)
 
-$(FLOW_DB)/5_2_grt.odb: $(FLOW_DB)/5_1_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,global_route,$(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/5_2_grt.odb: $(FLOW_DB)/5_1_cts.odb $(call stamp,global_route)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/global_route.tcl)
 
-$(FLOW_DB)/5_3_route.odb: $(FLOW_DB)/5_2_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,detail_route,$(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/5_3_route.odb: $(FLOW_DB)/5_2_grt.odb $(call stamp,detail_route)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/detail_route.tcl)
 
-$(FLOW_FINAL)/kpd.odb: $(FLOW_DB)/5_3_route.odb $(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)
+$(eval $(call stamp_rule,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
+$(FLOW_FINAL)/kpd.odb: $(FLOW_DB)/5_3_route.odb $(call stamp,final)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/final.tcl)
 
 # KLayout reads the LEF paths in its technology file from the DEF's folder, so a run-time copy of the
@@ -131,7 +156,8 @@ function:
 early: $(FLOW_DB)/4_2_global_place.odb
 	signoff run signoff/kpd.toml --early $< --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-$(FLOW_DB)/4_2_legal.odb: $(FLOW_DB)/4_2_global_place.odb $(FLOW_SCRIPTS)/legalize.tcl
+$(eval $(call stamp_rule,legalize,$(FLOW_SCRIPTS)/legalize.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/4_2_legal.odb: $(FLOW_DB)/4_2_global_place.odb $(call stamp,legalize)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/legalize.tcl)
 
 constraints-check: $(FLOW_DB)/4_2_legal.odb
