@@ -1,9 +1,10 @@
-// Sum of LANES INT8 products in carry-save form, over two pipeline stages.
+// Sum of LANES INT8 products in carry-save form, over three pipeline stages.
 module kpd_dot_product #(
   parameter int LANES = 32,
   localparam int WIDTH = 16 + $clog2(LANES)
 ) (
   input  logic                  tree_clk,
+  input  logic                  merge_clk,
   input  logic                  sum_clk,
   input  logic [LANES-1:0][7:0] multiplicand,
   input  logic [LANES-1:0][3:0] negate,
@@ -33,13 +34,18 @@ module kpd_dot_product #(
     return levels;
   endfunction
 
+  // The first stage also selects the partial products, so it takes the fewest levels.
   localparam int LEVELS = level_count();
-  localparam int FIRST_LEVELS = LEVELS / 2;
+  localparam int FIRST_LEVELS = LEVELS / 3;
+  localparam int LAST_LEVELS = LEVELS / 4;
   localparam int MIDDLE_ROWS = rows_after(FIRST_LEVELS);
+  localparam int LATE_ROWS = rows_after(LEVELS - LAST_LEVELS);
 
   logic [ROWS-1:0][WIDTH-1:0]        product_rows;
   logic [MIDDLE_ROWS-1:0][WIDTH-1:0] first_rows;
   logic [MIDDLE_ROWS-1:0][WIDTH-1:0] middle_rows;
+  logic [LATE_ROWS-1:0][WIDTH-1:0]   second_rows;
+  logic [LATE_ROWS-1:0][WIDTH-1:0]   late_rows;
   logic [1:0][WIDTH-1:0]             last_rows;
 
   // PARTIAL PRODUCTS
@@ -79,10 +85,22 @@ module kpd_dot_product #(
   // SECOND STAGE
   kpd_carry_save_tree #(
     .INPUT_ROWS  (MIDDLE_ROWS),
+    .OUTPUT_ROWS (LATE_ROWS),
+    .WIDTH       (WIDTH)
+  ) u_middle_tree (
+    .rows_in  (middle_rows),
+    .rows_out (second_rows)
+  );
+
+  always_ff @(posedge merge_clk) late_rows <= second_rows;
+
+  // THIRD STAGE
+  kpd_carry_save_tree #(
+    .INPUT_ROWS  (LATE_ROWS),
     .OUTPUT_ROWS (2),
     .WIDTH       (WIDTH)
   ) u_last_tree (
-    .rows_in  (middle_rows),
+    .rows_in  (late_rows),
     .rows_out (last_rows)
   );
 

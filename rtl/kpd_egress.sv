@@ -23,6 +23,14 @@ module kpd_egress
 
   logic         unit_clk;
   logic         data_clk;
+  logic         output_clk;
+  logic [1:0]   slot_valid;
+  logic [1:0]   slot_last;
+  logic [1:0]   slot_retire;      // slot holds the last beat of a trailer
+  logic [1:0]   slot_parity;
+  logic [1:0][127:0] slot_data;
+  logic         write_slot;
+  logic         read_slot;
   logic         output_valid;
   logic         output_last;
   logic [127:0] output_data;
@@ -35,7 +43,7 @@ module kpd_egress
   // COARSE CLOCK GATE
   logic unit_enable;
 
-  assign unit_enable = record_valid | reset_pending | output_valid | record_ready | frame_retire;
+  assign unit_enable = record_valid | reset_pending | (|slot_valid) | output_valid | record_ready | frame_retire;
 
   kpd_clock_gate u_clock_gate_unit (
     .clk         (clk),
@@ -46,7 +54,10 @@ module kpd_egress
   );
 
   // BEAT SELECTION
-  // A record is consumed when its fifth beat is loaded. Its source holds it until record_ready.
+  // Beats are written into two slots, each only while it is empty, and the output register takes
+  // them in turn. Only the output register then loads on m_axis_tready, through one gate, as the
+  // port arrives late. A record is consumed when its fifth beat is written, and its source holds
+  // it until record_ready.
   logic         advance;
   logic         pending;
   logic         load;
@@ -60,7 +71,7 @@ module kpd_egress
 
   assign advance = !output_valid || m_axis_tready;
   assign pending = reset_pending || (record_valid && !record_ready);
-  assign load = advance && pending;
+  assign load = pending && !slot_valid[write_slot];
   assign final_beat = beat == 3'd4;
   assign trailer = reset_pending || record.trailer;
 
@@ -91,7 +102,7 @@ module kpd_egress
     endcase
   end
 
-  // OUTPUT REGISTER
+  // BEAT SLOTS
   kpd_clock_gate u_clock_gate_data (
     .clk         (unit_clk),
     .enable      (record_valid | reset_pending),
@@ -101,12 +112,34 @@ module kpd_egress
   );
 
   always_ff @(posedge data_clk) begin
-    if (load)
-      output_data <= beat_data;
+    for (int k = 0; k < 2; k++) begin
+      if (load && (write_slot == 1'(k)))
+        slot_data[k] <= beat_data;
+    end
+  end
+
+  // OUTPUT REGISTER
+  kpd_clock_gate u_clock_gate_output (
+    .clk         (unit_clk),
+    .enable      (|slot_valid),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (advance)
+      output_data <= slot_data[read_slot];
   end
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
+      slot_valid <= '0;
+      slot_last <= '0;
+      slot_retire <= '0;
+      slot_parity <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       output_valid <= 1'b0;
       output_last <= 1'b0;
       beat <= '0;
@@ -120,11 +153,22 @@ module kpd_egress
     end
     else begin
       record_ready <= 1'b0;
+      if (advance) begin
+        output_valid <= slot_valid[read_slot];
+        output_last <= slot_last[read_slot];
+        retire_armed <= slot_retire[read_slot];
+        retire_parity <= slot_parity[read_slot];
+        if (slot_valid[read_slot]) begin
+          slot_valid[read_slot] <= 1'b0;
+          read_slot <= !read_slot;
+        end
+      end
       if (load) begin
-        output_valid <= 1'b1;
-        output_last <= final_beat;
-        retire_armed <= final_beat && !reset_pending && record.trailer;
-        retire_parity <= record.frame;
+        slot_valid[write_slot] <= 1'b1;
+        slot_last[write_slot] <= final_beat;
+        slot_retire[write_slot] <= final_beat && !reset_pending && record.trailer;
+        slot_parity[write_slot] <= record.frame;
+        write_slot <= !write_slot;
         if (final_beat) begin
           beat <= '0;
           if (reset_pending) begin
@@ -141,9 +185,6 @@ module kpd_egress
         else begin
           beat <= beat + 3'd1;
         end
-      end
-      else if (advance) begin
-        output_valid <= 1'b0;
       end
       frame_retire <= output_valid && m_axis_tready && output_last && retire_armed;
       frame_retire_parity <= retire_parity;

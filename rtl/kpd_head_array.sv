@@ -49,8 +49,10 @@ module kpd_head_array
   logic weight_clk;
   logic feature_clk;
   logic scale_clk;
+  logic scale_hold_clk;
   logic tag_clk;
   logic tree_clk;
+  logic merge_clk;
   logic sum_clk;
   logic accumulator_clk;
   logic complete_clk;
@@ -95,9 +97,12 @@ module kpd_head_array
   logic [1:0]           scale_field;
   logic                 scale_default;
   logic [LANES*8-1:0]   feature_selected;
-  logic [LANES*8-1:0]   feature_operand;
+  logic [LANES-1:0][3:0] select_negate;
+  logic [LANES-1:0][3:0] select_times_one;
+  logic [LANES-1:0][3:0] select_times_two;
   logic [GROUPS-1:0][255:0] weight_word;
   logic [GROUPS-1:0][127:0] scale_word;
+  logic                 scale_hold;
 
   // multiply and accumulate stages
   logic                 operand_valid;
@@ -106,6 +111,9 @@ module kpd_head_array
   logic                 tree_valid;
   logic                 tree_first;
   logic                 tree_last;
+  logic                 merge_valid;
+  logic                 merge_first;
+  logic                 merge_last;
   logic                 sum_valid;
   logic                 sum_first;
   logic                 sum_complete;
@@ -120,7 +128,7 @@ module kpd_head_array
   // CLOCK GATES
   kpd_clock_gate u_clock_gate_unit (
     .clk         (clk),
-    .enable      (feature_valid | weight_write_valid | read_active | feature_active | operand_valid | tree_valid | sum_valid | acc_valid),
+    .enable      (feature_valid | weight_write_valid | read_active | feature_active | operand_valid | tree_valid | merge_valid | sum_valid | acc_valid),
     .force_on    (rst),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
@@ -150,6 +158,14 @@ module kpd_head_array
     .gated_clk   (scale_clk)
   );
 
+  kpd_clock_gate u_clock_gate_scale_hold (
+    .clk         (unit_clk),
+    .enable      (scale_hold),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (scale_hold_clk)
+  );
+
   kpd_clock_gate u_clock_gate_tag (
     .clk         (unit_clk),
     .enable      (head_idle),
@@ -166,9 +182,17 @@ module kpd_head_array
     .gated_clk   (tree_clk)
   );
 
-  kpd_clock_gate u_clock_gate_sum (
+  kpd_clock_gate u_clock_gate_merge (
     .clk         (unit_clk),
     .enable      (tree_valid),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  kpd_clock_gate u_clock_gate_sum (
+    .clk         (unit_clk),
+    .enable      (merge_valid),
     .force_on    (rst),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
@@ -298,6 +322,7 @@ module kpd_head_array
       feature_release <= 1'b0;
       weight_load <= 1'b0;
       scale_load <= 1'b0;
+      scale_hold <= 1'b0;
     end
     else begin
       feature_active <= read_active;
@@ -305,6 +330,7 @@ module kpd_head_array
       feature_release <= cell_end;
       weight_load <= |weight_read;
       scale_load <= scale_read_step;
+      scale_hold <= scale_load;
     end
   end
 
@@ -317,6 +343,8 @@ module kpd_head_array
   end
 
   // FEATURE OPERANDS
+  // The features are Booth recoded before their register, which keeps the recoding out of the
+  // partial product stage.
   always_comb begin
     feature_selected = '0;
     for (int q = 0; q < CHANNEL_STEPS; q++) begin
@@ -324,7 +352,22 @@ module kpd_head_array
     end
   end
 
-  always_ff @(posedge feature_clk) feature_operand <= feature_selected;
+  for (genvar l = 0; l < LANES; l++) begin : g_booth
+    kpd_booth_encoder #(
+      .WIDTH (8)
+    ) u_booth_encoder (
+      .multiplier (feature_selected[8*l +: 8]),
+      .negate     (select_negate[l]),
+      .times_one  (select_times_one[l]),
+      .times_two  (select_times_two[l])
+    );
+  end
+
+  always_ff @(posedge feature_clk) begin
+    negate <= select_negate;
+    times_one <= select_times_one;
+    times_two <= select_times_two;
+  end
 
   // WEIGHT AND SCALE WORDS
   // At one group the macros take turns, and a macro's data is masked unless it was read for
@@ -370,14 +413,23 @@ module kpd_head_array
     end
   end
 
+  // A scale is held one cycle before it reaches the outputs, so that it changes in the cycle after
+  // its channel's accumulator leaves. Moving the scale read step would not fit at one group.
   for (genvar g = 0; g < GROUPS; g++) begin : g_scale
     logic [20:0] scale_entry;
+    logic [15:0] held_scale;
+    logic [4:0]  held_shift;
 
     assign scale_entry = scale_word[g][32*scale_field +: 21];
 
     always_ff @(posedge scale_clk) begin
-      acc_scale[g] <= scale_default ? 16'd1 : scale_entry[15:0];
-      acc_shift[g] <= scale_default ? 5'd0 : scale_entry[20:16];
+      held_scale <= scale_default ? 16'd1 : scale_entry[15:0];
+      held_shift <= scale_default ? 5'd0 : scale_entry[20:16];
+    end
+
+    always_ff @(posedge scale_hold_clk) begin
+      acc_scale[g] <= held_scale;
+      acc_shift[g] <= held_shift;
     end
   end
 
@@ -386,6 +438,7 @@ module kpd_head_array
     if (rst) begin
       operand_valid <= 1'b0;
       tree_valid <= 1'b0;
+      merge_valid <= 1'b0;
       sum_valid <= 1'b0;
       sum_complete <= 1'b0;
       acc_valid <= 1'b0;
@@ -393,8 +446,9 @@ module kpd_head_array
     else begin
       operand_valid <= feature_active & (feature_live | accept);
       tree_valid <= operand_valid;
-      sum_valid <= tree_valid;
-      sum_complete <= tree_valid & tree_last;
+      merge_valid <= tree_valid;
+      sum_valid <= merge_valid;
+      sum_complete <= merge_valid & merge_last;
       acc_valid <= sum_complete;
     end
   end
@@ -404,20 +458,12 @@ module kpd_head_array
     operand_last <= feature_last;
     tree_first <= operand_first;
     tree_last <= operand_last;
-    sum_first <= tree_first;
+    merge_first <= tree_first;
+    merge_last <= tree_last;
+    sum_first <= merge_first;
   end
 
   // DOT PRODUCTS
-  for (genvar l = 0; l < LANES; l++) begin : g_booth
-    kpd_booth_encoder #(
-      .WIDTH (8)
-    ) u_booth_encoder (
-      .multiplier (feature_operand[8*l +: 8]),
-      .negate     (negate[l]),
-      .times_one  (times_one[l]),
-      .times_two  (times_two[l])
-    );
-  end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [ACC_BITS-1:0] addend;
@@ -428,6 +474,7 @@ module kpd_head_array
       .LANES (LANES)
     ) u_dot_product (
       .tree_clk     (tree_clk),
+      .merge_clk    (merge_clk),
       .sum_clk      (sum_clk),
       .multiplicand (multiplicand[g]),
       .negate       (negate),

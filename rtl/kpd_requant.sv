@@ -29,6 +29,7 @@ module kpd_requant
   logic input_clk;
   logic operand_clk;
   logic rows_clk;
+  logic low_clk;
   logic product_clk;
   logic round_clk;
   logic output_clk;
@@ -65,6 +66,12 @@ module kpd_requant
   logic [PRODUCT_BITS-1:0] carry_row;
   logic [4:0]          rows_shift;
   logic [7:0]          rows_channel;
+  logic                low_valid;
+  logic [24:0]         low_sum;         // low half of the product and its carry
+  logic [23:0]         high_sum_row;
+  logic [23:0]         high_carry_row;
+  logic [4:0]          low_shift;
+  logic [7:0]          low_channel;
   logic                product_valid;
   logic [PRODUCT_BITS-1:0] product;
   logic [4:0]          product_shift;
@@ -84,7 +91,7 @@ module kpd_requant
   // CLOCK GATES
   kpd_clock_gate u_clock_gate_unit (
     .clk         (clk),
-    .enable      ((|serial_valid) | operand_valid | rows_valid | product_valid | round_valid | quant_valid),
+    .enable      ((|serial_valid) | operand_valid | rows_valid | low_valid | product_valid | round_valid | quant_valid),
     .force_on    (rst),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
@@ -114,9 +121,17 @@ module kpd_requant
     .gated_clk   (rows_clk)
   );
 
-  kpd_clock_gate u_clock_gate_product (
+  kpd_clock_gate u_clock_gate_low (
     .clk         (unit_clk),
     .enable      (rows_valid),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  kpd_clock_gate u_clock_gate_product (
+    .clk         (unit_clk),
+    .enable      (low_valid),
     .force_on    (rst),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
@@ -241,10 +256,20 @@ module kpd_requant
     rows_channel <= operand_channel;
   end
 
+  // CARRY PROPAGATE ADD
+  // The add is split into halves over two cycles to keep its carry chain short after mapping.
+  always_ff @(posedge low_clk) begin
+    low_sum <= {1'b0, sum_row[23:0]} + {1'b0, carry_row[23:0]};
+    high_sum_row <= sum_row[47:24];
+    high_carry_row <= carry_row[47:24];
+    low_shift <= rows_shift;
+    low_channel <= rows_channel;
+  end
+
   always_ff @(posedge product_clk) begin
-    product <= sum_row + carry_row;
-    product_shift <= rows_shift;
-    product_channel <= rows_channel;
+    product <= {high_sum_row + high_carry_row + 24'(low_sum[24]), low_sum[23:0]};
+    product_shift <= low_shift;
+    product_channel <= low_channel;
   end
 
   // ROUNDING
@@ -291,6 +316,7 @@ module kpd_requant
     if (rst) begin
       operand_valid <= 1'b0;
       rows_valid <= 1'b0;
+      low_valid <= 1'b0;
       product_valid <= 1'b0;
       round_valid <= 1'b0;
       quant_valid <= 1'b0;
@@ -298,7 +324,8 @@ module kpd_requant
     else begin
       operand_valid <= |serial_valid;
       rows_valid <= operand_valid;
-      product_valid <= rows_valid;
+      low_valid <= rows_valid;
+      product_valid <= low_valid;
       round_valid <= product_valid;
       quant_valid <= round_valid;
     end

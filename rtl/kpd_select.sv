@@ -175,8 +175,14 @@ module kpd_select
   logic        fetch_ready;
   logic        fetch_abandon;
   logic        abandon;
-  logic        end_before_need;
-  logic        end_written;
+  logic        closed_empty;
+  logic        closed_cells;
+  logic        end_row_before;
+  logic        end_row_at;
+  logic        end_column_before;
+  logic        written_row_after;
+  logic        written_row_at;
+  logic        written_column_after;
   logic        release_fire;
   logic [6:0]  release_front;
   logic        release_above;
@@ -198,11 +204,13 @@ module kpd_select
   logic [9:0]  next_column;
   logic        pending;
   logic [2:0]  pair;
+  logic [5:0]  pair_select;   // one-hot pair, the last bit standing for pairs 5 and above
   logic        shift_q;
   logic        shift_joint_q;
   logic [9:0]  column_after;
   logic        pending_after;
   logic [2:0]  pair_after;
+  logic [5:0]  pair_select_after;
   logic [3:0]  count_after;
   logic        shift_after;
 
@@ -525,24 +533,32 @@ module kpd_select
 
   // FETCH
   // A column is fetched once the cell below it is written; the whole frame is dropped instead
-  // when the frame has closed before that cell and every cell up to its end is written.
+  // when the frame has closed before that cell and every cell up to its end is written. The
+  // drop decision is registered as separate comparisons of the frame table's end cell and
+  // combined after the flops, so the frame table only reaches short compares.
   assign need_row = pass_row + 6'd1;
-  assign end_before_need = (frame_entry.end_row < need_row)
-                         || ((frame_entry.end_row == need_row) && (frame_entry.end_col < fetch_column));
-  assign end_written = written_any[frame_parity]
-                     && ((written_row[frame_parity] > frame_entry.end_row)
-                         || ((written_row[frame_parity] == frame_entry.end_row)
-                             && (written_column[frame_parity] >= frame_entry.end_col)));
 
   always_ff @(posedge clk_unit) begin
     fetch_ready <= written_any[frame_parity]
                  && ((written_row[frame_parity] > need_row)
                      || ((written_row[frame_parity] == need_row) && (written_column[frame_parity] >= fetch_column)));
-    fetch_abandon <= frame_entry.closed && (!frame_entry.has_cells || (end_before_need && end_written));
+    closed_empty <= frame_entry.closed && !frame_entry.has_cells;
+    closed_cells <= frame_entry.closed && frame_entry.has_cells && written_any[frame_parity];
+    end_row_before <= frame_entry.end_row < need_row;
+    end_row_at <= frame_entry.end_row == need_row;
+    end_column_before <= frame_entry.end_col < fetch_column;
+    written_row_after <= written_row[frame_parity] > frame_entry.end_row;
+    written_row_at <= written_row[frame_parity] == frame_entry.end_row;
+    written_column_after <= written_column[frame_parity] >= frame_entry.end_col;
     address_above <= slot_base(slot_of(slot_row_before(slot_row))) + 8'(fetch_column);
     address_middle <= slot_base(slot_of(slot_row)) + 8'(fetch_column);
     address_below <= slot_base(slot_of(slot_row_after(slot_row))) + 8'(fetch_column);
   end
+
+  assign fetch_abandon = closed_empty
+                       || (closed_cells
+                           && (end_row_before || (end_row_at && end_column_before))
+                           && (written_row_after || (written_row_at && written_column_after)));
 
   assign last_step = joint ? 2'd3 : 2'd2;
   assign capture_last = joint ? capture_bottom : capture_edges;
@@ -607,6 +623,10 @@ module kpd_select
     end
     count_after = capture_last ? 4'(BUFFER_COLUMNS) : buffer_count - 4'(shift_q);
     shift_after = (column_after < column_limit) && (count_after != 4'd0) && (!pending_after || (pair_after == pair_high));
+    for (int k = 0; k < 5; k++) begin
+      pair_select_after[k] = pair_after == 3'(k);
+    end
+    pair_select_after[5] = pair_after >= 3'd5;
   end
 
   always_ff @(posedge clk_unit) begin
@@ -614,6 +634,7 @@ module kpd_select
       next_column <= '0;
       pending <= 1'b0;
       pair <= '0;
+      pair_select <= 6'b000001;
       shift_q <= 1'b0;
       shift_joint_q <= 1'b0;
       buffer_count <= '0;
@@ -622,6 +643,7 @@ module kpd_select
       next_column <= column_after;
       pending <= pending_after && !abandon;
       pair <= pair_after;
+      pair_select <= pair_select_after;
       shift_q <= shift_after && !abandon;
       shift_joint_q <= shift_after && !abandon && joint;
       buffer_count <= count_after;
@@ -630,6 +652,7 @@ module kpd_select
       next_column <= '0;
       pending <= 1'b0;
       pair <= '0;
+      pair_select <= 6'b000001;
       shift_q <= 1'b0;
       shift_joint_q <= 1'b0;
       buffer_count <= '0;
@@ -704,14 +727,10 @@ module kpd_select
   always_comb begin
     for (int r = 0; r < 6; r++) begin
       for (int c = 0; c < WINDOW_COLUMNS; c++) begin
-        case (pair)
-          3'd0:    area[r][c] = window[c][r];
-          3'd1:    area[r][c] = window[c][r + 2];
-          3'd2:    area[r][c] = window[c][r + 4];
-          3'd3:    area[r][c] = window[c][r + 6];
-          3'd4:    area[r][c] = window[c][r + 8];
-          default: area[r][c] = window[c][r + 10];
-        endcase
+        area[r][c] = '0;
+        for (int k = 0; k < 6; k++) begin
+          area[r][c] = area[r][c] | (window[c][r + 2 * k] & {8{pair_select[k]}});
+        end
       end
     end
   end

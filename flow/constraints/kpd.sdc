@@ -49,7 +49,7 @@ set west_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tu
 set west_outputs [get_ports s_axis_tready]
 set east_inputs [get_ports m_axis_tready]
 set east_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set south_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set south_inputs [get_ports {scan_en scan_in[*]}]
 set south_outputs [get_ports {scan_out[*]}]
 
 if {$mode eq "func"} {
@@ -82,6 +82,6 @@ set_output_delay {*}$outside -min 0 $south_outputs
 
 # RESET
 # rst_n is asserted without regard to clk and enters only the two-flop synchronizer, so it keeps a one-cycle
-# bound without clock latency instead of a hold check.
+# bound without clock latency in place of a port budget and a hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {$mode eq "func" ? 1000 : 10000}]
 set_false_path -hold -from [get_ports rst_n]
