@@ -48,3 +48,13 @@ Area is the standard-cell area without fill and taps.
      - not routed
      - 10,572
      - ``02_placement_after_pipelining.rst``
+   * - 2
+     - ``68186b7``
+     - clock tree
+     - -92.2
+     - -1.5
+     - -0.6
+     - not run
+     - not routed
+     - 10,572 before the tree
+     - ``03_clock_tree.rst``
