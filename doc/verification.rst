@@ -1,0 +1,91 @@
+Verification
+============
+
+The design is checked against a bit-exact reference model written from the interface and arithmetic
+documents. The model writes the stimulus and expected records of every case to ``tests/cases``, and a
+self-checking testbench drives the ports from those files and compares every east beat.
+
+Reference model
+---------------
+
+``model/kpd_model.py`` takes the west beats, with reset points, and returns the east beats. It follows
+the interface rules for beats, packets, frames, errors, reset and record order, and the arithmetic
+document for every value. ``model/gen_cases.py`` builds the cases from fixed seeds, so the committed
+files can be checked against a fresh run (``make cases-check``). ``tests/test_model.py`` compares the
+two tables with their formulas and checks hand-computed values. Each of its checks also runs on a
+broken variant of the model (a corrupted table entry, half-up rounding, the exact exponential, no
+Newton step and others) and must fail there.
+
+Testbench
+---------
+
+``tb/kpd_tb.sv`` drives the ports only. Besides the beat-by-beat comparison it checks that no transfer
+completes on either port while the block is in reset, that the first beat after a reset is accepted at
+the third edge after ``rst_n`` rises, that ``tlast`` marks every fifth beat, that east data holds while
+stalled, and that nothing is left over at the end. A watchdog ends a run that stops moving. It prints
+the figures ``dot_width``, ``cell_cycles`` and ``band_latency_cycles``.
+
+===================== =============================================================================
+Run                   What it covers
+===================== =============================================================================
+workload              two back-to-back frames of 80 x 3 cells, the throughput and latency figures
+stall                 a DSP stall of 46,000 cycles with points in the upper half of the band
+gaps (two seeds)      random ingress gaps and egress stalls
+settings              back-to-back frames with their own sizes, thresholds and scale sets, settings
+                      sent after a frame's first cell, every configuration error
+weights               a weight packet inside a frame, a reset inside a weight packet, a long packet
+reset (two seeds)     resets in mid-cell, in mid-record and inside a packet, reset while idle after a
+                      settings change, the first beat after reset
+truncate              frames closed early by a frame start and by short and long cells
+corners               ties, plateaus, the border, the threshold, a zero descriptor, best points in a
+                      band's last columns and at the frame's end, descriptor writes against corner
+                      reads
+halfload              cells at half the full rate
+idle                  a long idle stretch, then a small frame
+===================== =============================================================================
+
+Before every landing CI runs ``signoff`` for the bench and its mutants.
+
+Mutants
+-------
+
+The mutant check passes. Five mutants survive it on commit ``e45c459``. Three were examined by
+simulating each one over all twelve runs with a digest of every output in every cycle, and none changes
+an output:
+
+* ``kpd_select.sv``, a constant bit of ``FRONT_ALL`` inverted. The front is compared with the cell's
+  column, which stays below 80, so 95 and 127 give the same answer.
+* ``kpd_select.sv``, the unit's clock-gate enable stuck at 1. This only adds clock edges while the unit
+  waits, and every flop then reloads its own value or a value that is recomputed before use.
+* ``kpd_select.sv``, ``drain_count == 2'd1`` inverted. It moves ``push_kind`` one cycle earlier inside a
+  two-cycle state in which nothing reads it.
+
+Two survivors appeared with commit ``e45c459`` and have not been examined yet: a stuck bit in the
+softmax's product tree and ``written_row_at`` stuck at 1 in the selection. They stay listed until a
+test catches them or a reason is found.
+
+A sixth mutant, the sampler advancing without its corner read, survived once because no run made a
+descriptor write collide with a corner read. The corners case now forces such collisions, and the
+mutant fails it.
+
+Own checks
+----------
+
+Each check below is the project's own, covers something that ``signoff`` does not measure, and was
+seen to fail once on a bad input.
+
+=================================== ====================================================================
+Check                               Seen failing on
+=================================== ====================================================================
+``scripts/check_constraints.tcl``   an SDC naming a port that does not exist, an SDC without the east
+                                    output delays (130 unconstrained endpoints), and a placed database
+                                    whose repair buffers were not on the supplies (34,574 pins)
+``scripts/check_floorplan.tcl``     a database with ``s_axis_tdata[0]`` moved to the north edge
+``tests/test_model.py``             broken variants of the model, corrupted table entries
+testbench checks                    stand-ins that violate each rule (a beat taken during reset, a
+                                    wrong ``tlast``, an overwritten beat, a late band, a hang, a missing
+                                    or extra record)
+=================================== ====================================================================
+
+Not run yet: gate-level simulation, coverage, the scan shift simulation, the four-state simulation and
+the power scripts on a final netlist.
