@@ -7,22 +7,30 @@ selects up to eight keypoints per cell row by 5 x 5 non-maximum suppression, sam
 64-channel descriptor for each, and sends five-beat records to the tracking DSP on a second 128-bit
 stream. It is one flat ASAP7 hard macro at 1.0 GHz (SS corner) with nine fakeram7_256x256 SRAMs.
 
-![Placed layout](doc/images/kpd_placed.png)
+![Placed layout, run 1](doc/images/kpd_placed.png)
+
+The picture is run 1's placed database: five SRAM columns against the north and south edges, the
+three logic channels between them and the stream band at mid-height, under the power grid.
 
 ## Status
 
-The RTL is complete at full size and passes its bench. The design is placed but not yet routed, so
-it is **not signed off**. Figures below come from commit `COMMIT` and the runs named in each row.
+**Not signed off.** The RTL is complete at full size and passes its bench and mutant checks. The
+design has been placed and taken through the clock tree; routing has not finished yet. Figures name
+the commit and run that made them (run records are in `runs/`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | RESULT | run RUN |
-| Cells | about 50,000 (ceiling 100,000) | 69,771 after synthesis | trial synthesis |
-| Cell interval | at most 688 cycles | 516 cycles | bench, workload run |
+| Clock, setup at SS after placement | 1.0 GHz | +0.1 ps worst slack | run 2, `68186b7` |
+| Clock, setup at SS after the clock tree | 1.0 GHz | -92.2 ps worst slack, 187 endpoints | run 2, `68186b7` |
+| Hold at FF after the clock tree | no violation | -0.6 ps | run 2, `68186b7` |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 67,344 | run 3 synthesis, `e45c459` |
+| Dot width | 24 to 48 | 32 | bench, `e45c459` |
+| Cell interval | at most 688 cycles | 516 cycles | bench workload run, `e45c459` |
 | Multiplier slots a cell | at most 16,512 | 16,512 | 516 x 32 |
-| Band latency | at most 2,048 cycles | 1,491 cycles | bench, workload run |
-| Utilization | 53% of the macro-free core | RESULT | run RUN |
-| SLVT share | at most 28% of cells | RESULT | run RUN |
+| Band latency | at most 2,048 cycles | 1,533 cycles | bench workload run, `e45c459` |
+| Utilization | 53% of the macro-free core | 46.8% after placement | run 2, `68186b7` |
+| SLVT share | at most 28% of cells | 0.0% after placement | run 2, `68186b7` |
+| Macro area | at least 25,000 um2 | 25,137 um2 (nine macros) | floorplan |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Idle and half-load power | at most 15% and 60% of full load | not measured yet | |
 | Flops behind clock gates | at least 90% (plan 97%) | not measured yet | |
@@ -30,16 +38,20 @@ it is **not signed off**. Figures below come from commit `COMMIT` and the runs n
 ## Closed and open
 
 Closed:
-- RTL of every unit, one module per file, with two-level clock gating.
-- Bit-exact reference model, ten generated cases, self-checking bench with twelve runs.
-- signoff's lock, design, bench and mutants checks.
-- Constraints for the `func` and `shift` modes, the flow through placement, and the floorplan and
-  constraint checks.
+- RTL of every unit, one module per file, with two-level clock gating and scan ports.
+- Reference model, ten generated cases and the self-checking bench with twelve runs.
+- signoff's lock, design, bench and mutants checks (five survivors, listed in the verification notes).
+- Constraints for the `func` and `shift` modes; floorplan, power grid, scan, placement and clock tree
+  stages; the floorplan and constraint checks.
 
-Open (listed in `signoff/pending` and `tb/pending` with their figures):
-- Clock tree, routing, GDS and the full sign-off run.
-- Coverage joins CI at RTL freeze.
-- Power, IR drop, scan shift simulation and the four-state simulation scripts.
+Open (rows in `signoff/pending`, each with its figure):
+- Routing, GDS, the final netlist and a full sign-off run in both modes.
+- Setup after the clock tree (run 2 misses by 92 ps on paths restructured in `e45c459`, which runs 3 and
+  later judge), and the clock skew of 56 to 95 ps that costs 11,033 hold buffers.
+- Coverage, which joins CI at RTL freeze, and gate-level simulation.
+- The project's own scripts for scan shift, the four-state run, power at three loads and the gated
+  flop share, run on a final netlist.
+- IR drop with the specification's bump feed.
 
 ## Using it
 
@@ -49,14 +61,15 @@ sign-off command that judges the design. Only a SIGNOFF PASS from `signoff` coun
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: cases, model tests, signoff lock/design/bench/mutants, flow through global placement with its checks, signoff early |
+| `.ci/run` | the test command: cases and model tests, signoff lock, design, bench and mutants, the flow through global placement with its checks, and signoff's early run |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make synth floorplan pdn place` | the flow stage by stage, each saving a database under `build/flow/db` |
+| `make synth floorplan pdn place cts route final` | the flow stage by stage, each saving a database under `build/flow/db` |
 | `make flow-report flow-check` | placed timing, layout picture and the floorplan check |
 | `make function` | signoff lock, design, bench and mutants |
 
-CI places without timing to keep within its time budget (`KPD_FAST_PLACE=1`), so run `.ci/run` in a
-clean checkout, not in one whose `build/` holds production databases.
+Each flow stage reruns when the content of its scripts, constraints or RTL changes, not their dates.
+`FLOW_BUILD=build/NAME` runs the flow in another folder. CI places without timing to stay within its
+time budget (`KPD_FAST_PLACE=1`), so `.ci/run` belongs in a clean checkout.
 
 ## Documents
 
@@ -64,4 +77,5 @@ clean checkout, not in one whose `build/` holds production databases.
 - `doc/interface.rst`: ports, packets, records, errors, reset and ordering.
 - `doc/arithmetic.rst`: the bit-exact arithmetic.
 - `doc/design_review.rst`: review cases, fixes and the tests that cover them.
+- `doc/verification.rst`: model, bench runs, mutant survivors and the project's own checks.
 - `runs/`: the run table and a record of each run that decided something.
