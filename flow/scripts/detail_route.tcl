@@ -5,8 +5,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # DETAILED ROUTE
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $report_dir/drt_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
