@@ -36,3 +36,7 @@ routed pass at RTL freeze.
 
 Hold at FF is judged with ideal clocks here and is left to the clock tree stage. Not checked: clock
 tree, routing, extraction.
+
+The worst placed path, kept in ``runs/excerpts/run2_place_setup_ss.txt``, runs from ``m_axis_tready``
+through nine gates of the egress's record count and meets the 500 ps budget by 0.1 ps. It is one of the
+paths restructured in commit ``e45c459``.
