@@ -172,3 +172,102 @@ ci-flow:
 	$(MAKE) constraints-check floorplan-check-placed early
 
 ci: cases-check model-test function ci-flow
+
+# OWN CHECKS
+# The checks read the final views unless OWN_NETLIST, OWN_DB and OWN_SPEF name others. With OWN_SPEF
+# empty, power estimates parasitics from the placement in OWN_DB.
+OWN_NETLIST ?= $(FLOW_FINAL)/kpd.v
+OWN_DB ?= $(FLOW_FINAL)/kpd.odb
+OWN_SPEF ?= $(FLOW_FINAL)/kpd.spef
+OWN_BUILD ?= build/own
+OWN_JOBS ?= 6
+OWN_STDCELL := $(FLOW_PLATFORM)/verilog/stdcell
+OWN_CELL_MODELS := $(wildcard $(OWN_STDCELL)/asap7sc7p5t_*.v)
+OWN_SRAM_MODEL := tb/models/fakeram7_256x256.v
+OWN_SIM_NETLIST := $(OWN_BUILD)/kpd_sim.v
+OWN_NETLIST_ARGS := --models $(OWN_CELL_MODELS) $(OWN_SRAM_MODEL)
+
+.PHONY: own-checks scan-check xcheck power-check gating-check slvt-check FORCE
+
+own-checks: scan-check xcheck gating-check slvt-check power-check
+
+# The path is kept in a file so that a netlist named by OWN_NETLIST rebuilds the simulations even when
+# it is older than the one before.
+$(OWN_BUILD)/netlist.path: FORCE
+	@mkdir -p $(OWN_BUILD)
+	@echo '$(abspath $(OWN_NETLIST))' | cmp -s - $@ || echo '$(abspath $(OWN_NETLIST))' > $@
+
+# The kit models only its RVT cells, whose LVT and SLVT twins have the same function and pins.
+$(OWN_SIM_NETLIST): $(OWN_NETLIST) $(OWN_BUILD)/netlist.path
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(OWN_NETLIST) > $@
+
+# Scan shift, in Icarus with the kit's four-state cell models
+OWN_SCAN := $(OWN_BUILD)/scan
+
+scan-check: $(OWN_SIM_NETLIST)
+	@mkdir -p $(OWN_SCAN)
+	python3 -B scripts/scan_chains.py $(OWN_NETLIST) $(OWN_NETLIST_ARGS) \
+	  --list $(OWN_SCAN)/chains.txt --plusargs $(OWN_SCAN)/chains.args
+	rm -f $(OWN_SCAN)/kpd_scan_tb.vvp
+	iverilog -g2012 -s kpd_scan_tb -o $(OWN_SCAN)/kpd_scan_tb.vvp tb/kpd_scan_tb.sv $(OWN_SIM_NETLIST) \
+	  $(OWN_SRAM_MODEL) $(OWN_CELL_MODELS) 2>&1 | grep -v 'sorry: ifnone'; test $${PIPESTATUS[0]} -eq 0
+	vvp -n $(OWN_SCAN)/kpd_scan_tb.vvp $$(cat $(OWN_SCAN)/chains.args) | tee $(OWN_SCAN)/scan.log
+	grep -q '^SCAN PASS' $(OWN_SCAN)/scan.log
+
+# Unknown control outputs after reset, in Icarus with the kit's four-state cell models
+OWN_XCHECK := $(OWN_BUILD)/xcheck
+
+xcheck: $(OWN_SIM_NETLIST)
+	@mkdir -p $(OWN_XCHECK)
+	rm -f $(OWN_XCHECK)/kpd_xcheck_tb.vvp
+	iverilog -g2012 -s kpd_xcheck_tb -o $(OWN_XCHECK)/kpd_xcheck_tb.vvp tb/kpd_xcheck_tb.sv $(OWN_SIM_NETLIST) \
+	  $(OWN_SRAM_MODEL) $(OWN_CELL_MODELS) 2>&1 | grep -v 'sorry: ifnone'; test $${PIPESTATUS[0]} -eq 0
+	vvp -n $(OWN_XCHECK)/kpd_xcheck_tb.vvp | tee $(OWN_XCHECK)/xcheck.log
+	grep -q '^XCHECK PASS' $(OWN_XCHECK)/xcheck.log
+
+# Power at TT from bench activity on the netlist
+# Verilator runs the kit's sequential models (tables) at about 140 cycles a second on this netlist, so
+# flops and clock gates take behavioural models and the kit's models serve the rest.
+OWN_POWER := $(OWN_BUILD)/power
+OWN_FAST_MODELS := $(filter-out %_SEQ_RVT_TT_220101.v,$(OWN_CELL_MODELS)) $(OWN_STDCELL)/dff.v \
+  tb/models/ICGx1_ASAP7_75t_R.v tb/models/SDFH_ASAP7_75t_R.v $(OWN_SRAM_MODEL)
+OWN_POWER_BENCH := $(OWN_POWER)/obj/Vkpd_power_tb
+
+# Windows in ns, each one row of cells in steady state: row 2 of the first frame at full load with the
+# records of band 0, and row 1 at half load with the records of both bands, so that half load is not
+# favoured. Idle is the gap before the last frame.
+OWN_WINDOW_full := workload 83000 124280
+OWN_WINDOW_half := halfload 88000 170560
+OWN_WINDOW_idle := idle 10000 50000
+
+$(OWN_POWER_BENCH): $(OWN_SIM_NETLIST) tb/kpd_tb.sv tb/kpd_power_tb.sv $(OWN_FAST_MODELS)
+	@mkdir -p $(OWN_POWER)
+	verilator --binary --timing --trace-saif --trace-underscore --trace-depth 3 -j $(OWN_JOBS) -O3 \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module kpd_power_tb \
+	  -Mdir $(OWN_POWER)/obj -o Vkpd_power_tb rtl/kpd_pkg.sv tb/kpd_tb.sv tb/kpd_power_tb.sv \
+	  $(OWN_SIM_NETLIST) $(OWN_FAST_MODELS) > $(OWN_POWER)/verilator.log 2>&1 || (tail -20 $(OWN_POWER)/verilator.log; false)
+
+# A bench error in the window means that the netlist misbehaves, and its activity is not used.
+$(OWN_POWER)/%.saif: $(OWN_POWER_BENCH) FORCE
+	rm -f $@
+	set -- $(OWN_WINDOW_$*); \
+	$(OWN_POWER_BENCH) +test=$$1 +period_ns=1.0 +window_from_ns=$$2 +window_to_ns=$$3 \
+	  +saif=$(OWN_POWER)/$*_sim.saif > $(OWN_POWER)/$*_sim.log 2>&1; \
+	grep -E 'POWER WINDOW|^ERROR' $(OWN_POWER)/$*_sim.log; \
+	grep -q 'POWER WINDOW to' $(OWN_POWER)/$*_sim.log && ! grep -q '^ERROR' $(OWN_POWER)/$*_sim.log && \
+	python3 -B scripts/saif_pins.py $(OWN_NETLIST) $(OWN_POWER)/$*_sim.saif $(OWN_NETLIST_ARGS) \
+	  --scope kpd_power_tb.bench.dut --window-ps $$((($$3 - $$2) * 1000)) --period-ps 1000 \
+	  --output $@ --commands $(OWN_POWER)/$*.tcl
+
+power-check: $(OWN_POWER)/full.saif $(OWN_POWER)/half.saif $(OWN_POWER)/idle.saif
+	CHECK_DB=$(OWN_DB) POWER_SPEF=$(OWN_SPEF) POWER_ACTIVITY=$(OWN_POWER) \
+	  openroad -no_init -exit -threads 4 scripts/power_patterns.tcl 2>&1 | grep -v 'STA-1212' | tee $(OWN_POWER)/power.log; \
+	test $${PIPESTATUS[0]} -eq 0 && grep -q '^POWER PASS' $(OWN_POWER)/power.log
+
+# Flops behind clock gates, traced in the netlist
+gating-check:
+	python3 -B scripts/gated_flops.py $(OWN_NETLIST) $(OWN_NETLIST_ARGS)
+
+# SLVT share of the cells in the database
+slvt-check:
+	CHECK_DB=$(OWN_DB) openroad -no_init -exit scripts/slvt_share.tcl

@@ -82,6 +82,9 @@ set_output_delay {*}$outside -min 0 $south_outputs
 
 # RESET
 # rst_n is asserted without regard to clk and enters only the two-flop synchronizer, so it keeps a one-cycle
-# bound without clock latency in place of a port budget and a hold check.
+# bound without clock latency in place of a port budget and a hold check. Its input delay names the clock
+# without the mean arrival, which would otherwise count the tree's latency into that bound.
+set_input_delay -clock clk -max [expr {$mode eq "func" ? 500 : 4000}] [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {$mode eq "func" ? 1000 : 10000}]
 set_false_path -hold -from [get_ports rst_n]
