@@ -58,3 +58,23 @@ Area is the standard-cell area without fill and taps.
      - not routed
      - 10,572 before the tree
      - ``03_clock_tree.rst``
+   * - 3
+     - ``e45c459``
+     - placement
+     - +18.1
+     - 0.0
+     - -15.0
+     - not run
+     - not routed
+     - 10,578
+     - ``04_run3.rst``
+   * - 3
+     - ``e45c459``
+     - clock tree
+     - -12.1
+     - -0.012
+     - -3.5
+     - not run
+     - not routed
+     - 10,578 before the tree
+     - ``04_run3.rst``
