@@ -72,20 +72,54 @@ Own checks
 ----------
 
 Each check below is the project's own, covers something that ``signoff`` does not measure, and was
-seen to fail once on a bad input.
+seen to fail once on a bad input. The figures are from run 2's placed netlist (commit ``68186b7``),
+written from its database, since no final netlist exists yet.
 
-=================================== ====================================================================
-Check                               Seen failing on
-=================================== ====================================================================
-``scripts/check_constraints.tcl``   an SDC naming a port that does not exist, an SDC without the east
-                                    output delays (130 unconstrained endpoints), and a placed database
-                                    whose repair buffers were not on the supplies (34,574 pins)
-``scripts/check_floorplan.tcl``     a database with ``s_axis_tdata[0]`` moved to the north edge
-``tests/test_model.py``             broken variants of the model, corrupted table entries
-testbench checks                    stand-ins that violate each rule (a beat taken during reset, a
-                                    wrong ``tlast``, an overwritten beat, a late band, a hang, a missing
-                                    or extra record)
-=================================== ====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
 
-Not run yet: gate-level simulation, coverage, the scan shift simulation, the four-state simulation and
-the power scripts on a final netlist.
+   * - Check
+     - Run 2 placed netlist
+     - Seen failing on
+   * - ``scripts/check_constraints.tcl``
+     - pass (run 3's CI placement)
+     - an SDC naming a port that does not exist; an SDC without the east output delays (130
+       unconstrained endpoints); run 1's placed database, whose repair buffers were not on the
+       supplies (34,574 pins); run 3's CI placement, where ``rst_n`` had no input delay
+   * - ``scripts/check_floorplan.tcl``
+     - pass
+     - a database with ``s_axis_tdata[0]`` moved to the north edge
+   * - ``make scan-check``
+     - eight chains of 1,570 flops, not inverting; no SRAM enabled at 1,650 shift edges and none of
+       2,304 known words changed
+     - a netlist with one scan enable tied low and one SRAM enable tied high; wrong expected lengths
+       and polarities; a chain rewired to skip a flop
+   * - ``make xcheck``
+     - no unknown ``s_axis_tready``, ``m_axis_tvalid`` or ``m_axis_tlast`` at 398 edges after reset
+     - a netlist whose ``m_axis_tvalid`` buffer reads an undriven net
+   * - ``make power-check``
+     - 11.31 mW full, 5.78 mW half, 0.06 mW idle (standard cells at TT); idle 0.5% and half 51.1% of
+       full load
+     - the full and half activity files swapped (195.6%)
+   * - ``make gating-check``
+     - 12,559 of 12,562 flops (99.98%) behind a gate; ungated: ``u_ingress.input_ready`` and the two
+       reset synchronizer stages
+     - a netlist with every softmax flop on the root clock (85.0%)
+   * - ``make slvt-check``
+     - 3 of 68,785 cells (0.00%)
+     - a database with every third cell swapped to SLVT (33.3%)
+   * - ``tests/test_model.py``
+     - 87 tests pass
+     - broken variants of the model, corrupted table entries
+   * - testbench checks
+     - every run passes
+     - stand-ins that violate each rule (a beat taken during reset, a wrong ``tlast``, an overwritten
+       beat, a late band, a hang, a missing or extra record)
+
+The power figures have no clock tree yet, so the idle figure leaves out the tree's buffers and will
+rise. The simulation for power uses behavioural models for the flops and clock gates, because the
+kit's sequential models ran at about 140 cycles a second on this netlist, and the kit's models for
+every other cell. The scan check compares 64 bits a chain to stay near ten minutes.
+
+Not run yet: gate-level simulation by ``signoff``, coverage, and every own check on a final netlist.
