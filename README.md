@@ -20,20 +20,21 @@ the commit and run that made them (run records are in `runs/`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS after placement | 1.0 GHz | +0.1 ps worst slack | run 2, `68186b7` |
-| Clock, setup at SS after the clock tree | 1.0 GHz | -92.2 ps worst slack, 187 endpoints | run 2, `68186b7` |
-| Hold at FF after the clock tree | no violation | -0.6 ps | run 2, `68186b7` |
+| Clock, setup at SS after placement | 1.0 GHz | +18.1 ps worst slack | run 3, `e45c459` |
+| Clock, setup at SS after the clock tree | 1.0 GHz | -12.1 ps worst slack, -12 ps total | run 3, `e45c459` |
+| Hold at FF after the clock tree | no violation | -3.5 ps | run 3, `e45c459` |
 | Cells after synthesis | about 50,000 (ceiling 100,000) | 67,344 | run 3 synthesis, `e45c459` |
 | Dot width | 24 to 48 | 32 | bench, `e45c459` |
 | Cell interval | at most 688 cycles | 516 cycles | bench workload run, `e45c459` |
 | Multiplier slots a cell | at most 16,512 | 16,512 | 516 x 32 |
 | Band latency | at most 2,048 cycles | 1,533 cycles | bench workload run, `e45c459` |
-| Utilization | 53% of the macro-free core | 46.8% after placement | run 2, `68186b7` |
-| SLVT share | at most 28% of cells | 0.0% after placement | run 2, `68186b7` |
+| Utilization | 53% of the macro-free core | 46.3% after placement | run 3, `e45c459` |
+| SLVT share | at most 28% of cells | 0.00% after placement | run 3, `e45c459`; `make slvt-check` on run 2 |
 | Macro area | at least 25,000 um2 | 25,137 um2 (nine macros) | floorplan |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| Idle and half-load power | at most 15% and 60% of full load | not measured yet | |
-| Flops behind clock gates | at least 90% (plan 97%) | not measured yet | |
+| Idle and half-load power | at most 15% and 60% of full load | 0.5% and 51.1%, before the clock tree | `make power-check` on run 2's placed netlist |
+| Flops behind clock gates | at least 90% (plan 97%) | 99.98% | `make gating-check` on run 2's placed netlist |
+| Scan | eight chains | eight chains of 1,570 flops shift | `make scan-check` on run 2's placed netlist |
 
 ## Closed and open
 
@@ -46,11 +47,11 @@ Closed:
 
 Open (rows in `signoff/pending`, each with its figure):
 - Routing, GDS, the final netlist and a full sign-off run in both modes.
-- Setup after the clock tree (run 2 misses by 92 ps on paths restructured in `e45c459`, which runs 3 and
-  later judge), and the clock skew of 56 to 95 ps that costs 11,033 hold buffers.
+- Setup and hold after the clock tree (run 3 misses by 12 ps and 3.5 ps), and the register skew of 78 ps at
+  FF that costs 12,107 hold buffers.
 - Coverage, which joins CI at RTL freeze, and gate-level simulation.
-- The project's own scripts for scan shift, the four-state run, power at three loads and the gated
-  flop share, run on a final netlist.
+- The project's own scripts (scan shift, four-state run, power at three loads, gated flop share, SLVT
+  share) on a final netlist; they pass on run 2's placed netlist.
 - IR drop with the specification's bump feed.
 
 ## Using it
