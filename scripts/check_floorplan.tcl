@@ -32,12 +32,13 @@ verdict outline [expr {abs($ratio - $aspect_ratio) < 0.005}] \
 
 # UTILIZATION
 # Standard cells without fill, decap and taps, over the core area that the macro footprints leave free.
-# The die is sized for the area after the clock tree and hold repair, so a placed design reads a few points
-# below the target; 4.5 points either side is accepted.
-set tolerance 4.5
+# The die is sized for the area after the clock tree and hold repair, so before the tree the target is
+# the specification's figure less the floorplan's growth allowance. Clock tree buffers mark the later
+# stages, which are held to the specification's figure itself.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+set clock_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -47,12 +48,24 @@ foreach inst [$block getInsts] {
   } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+if {$clock_buffers > 0} {
+  set target [expr {100.0 * $utilization_target}]
+  set tolerance 2.0
+  set stage "after the clock tree"
+} else {
+  set target [expr {100.0 * $utilization_target / (1.0 + $growth_allowance)}]
+  set tolerance 2.5
+  set stage "before the clock tree, which is to add [expr {round(100 * $growth_allowance)}]%"
 }
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-verdict utilization [expr {abs($utilization - 100.0 * $utilization_target) <= $tolerance}] \
-  [format "%.1f%% (%.0f um2 over %.0f um2), target %.0f +/- %.1f" $utilization $cell_area $free_area \
-    [expr {100.0 * $utilization_target}] $tolerance]
+verdict utilization [expr {abs($utilization - $target) <= $tolerance}] \
+  [format "%.1f%% (%.0f um2 over %.0f um2), target %.1f +/- %.1f %s" $utilization $cell_area $free_area \
+    $target $tolerance $stage]
 
 # MACROS
 # Column, row and the edge that the pins face, west to east.

@@ -16,7 +16,6 @@ set dbu [$block getDbUnitsPerMicron]
 # CELL AREA
 # The die is sized for the area expected after clock tree and hold repair. Scan flops replace plain ones
 # one for one, so their growth is counted exactly; buffers, repair and the clock tree are allowed 15%.
-set growth_allowance 0.15
 set cell_area 0.0
 set scan_growth 0.0
 set macros {}

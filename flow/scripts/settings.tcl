@@ -21,6 +21,8 @@ set pin_layer_vertical M5
 
 # FLOOR PLAN TARGETS
 set utilization_target 0.53
+# Clock tree, hold and repair growth after synthesis and scan, 15% in run 3
+set growth_allowance 0.15
 set aspect_ratio 1.2
 set macro_halo 1.0
 set tap_distance 25
