@@ -36,4 +36,9 @@ What is left is the clock tree. The register skew of 78 ps at FF costs over 12,0
 on scan inputs between flops of different gated subtrees, and the SRAM offset stays short of the 60 ps
 aimed at because the weight and score SRAMs find no tap early enough in their units' gated trees.
 Both need the tree built with tighter clustering and balanced levels, which is the next change to
-``cts.tcl``. The design is routed from this database next.
+``cts.tcl``.
+
+Global route (``flow/scripts/global_route.tcl``, 798 s) finds room on every layer, with M2 at 48% and
+M3 at 43% of their adjusted capacity and no overflow. With global-route parasitics setup reads -36.0 ps
+(total -2.55 ns) and hold -4.4 ps at FF, and the standard cells fill 53.0% of the macro-free core, the
+specification's figure. Detailed routing runs from this database.

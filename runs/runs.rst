@@ -78,3 +78,13 @@ Area is the standard-cell area without fill and taps.
      - not routed
      - 10,578 before the tree
      - ``04_run3.rst``
+   * - 3
+     - ``e45c459``
+     - global route
+     - -36.0
+     - -2.55
+     - -4.4
+     - 0
+     - not routed
+     - 12,109
+     - ``04_run3.rst``
