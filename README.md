@@ -15,20 +15,22 @@ three logic channels between them and the stream band at mid-height, under the p
 ## Status
 
 **Not signed off.** The RTL is complete at full size and passes its bench and mutant checks. The
-design has been placed and taken through the clock tree; routing has not finished yet. Figures name
-the commit and run that made them (run records are in `runs/`).
+design has been placed and taken through the clock tree and global routing (no overflow); detailed
+routing has not finished yet. Figures name the commit and run that made them (run records are in
+`runs/`). CI (`.ci/run`) passes on this commit's parent tree: 33 checks, about 21 minutes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock, setup at SS after placement | 1.0 GHz | +18.1 ps worst slack | run 3, `e45c459` |
 | Clock, setup at SS after the clock tree | 1.0 GHz | -12.1 ps worst slack, -12 ps total | run 3, `e45c459` |
+| Clock, setup at SS after global route | 1.0 GHz | -36.0 ps worst slack, -2.55 ns total | run 3, `e45c459` |
 | Hold at FF after the clock tree | no violation | -3.5 ps | run 3, `e45c459` |
 | Cells after synthesis | about 50,000 (ceiling 100,000) | 67,344 | run 3 synthesis, `e45c459` |
 | Dot width | 24 to 48 | 32 | bench, `e45c459` |
 | Cell interval | at most 688 cycles | 516 cycles | bench workload run, `e45c459` |
 | Multiplier slots a cell | at most 16,512 | 16,512 | 516 x 32 |
 | Band latency | at most 2,048 cycles | 1,533 cycles | bench workload run, `e45c459` |
-| Utilization | 53% of the macro-free core | 46.3% after placement | run 3, `e45c459` |
+| Utilization | 53% of the macro-free core | 53.0% after the clock tree | run 3, `e45c459` |
 | SLVT share | at most 28% of cells | 0.00% after placement | run 3, `e45c459`; `make slvt-check` on run 2 |
 | Macro area | at least 25,000 um2 | 25,137 um2 (nine macros) | floorplan |
 | Static IR drop | at most 3% per rail | not measured yet | |
