@@ -42,3 +42,24 @@ Global route (``flow/scripts/global_route.tcl``, 798 s) finds room on every laye
 M3 at 43% of their adjusted capacity and no overflow. With global-route parasitics setup reads -36.0 ps
 (total -2.55 ns) and hold -4.4 ps at FF, and the standard cells fill 53.0% of the macro-free core, the
 specification's figure. Detailed routing runs from this database.
+
+Register clock arrival by unit at SS after global route (ps), from ``clock_report.tcl``'s latencies:
+
+================ ====== ===== ===== ===== ===== =====
+Unit             Flops  Min   P10   Mean  P90   Max
+================ ====== ===== ===== ===== ===== =====
+ingress          2,864  546.6 554.8 561.6 567.7 591.5
+head array       1,270  448.4 526.8 549.7 581.5 596.3
+requant          387    549.5 552.6 565.5 574.1 579.2
+softmax          1,879  478.5 484.3 504.1 535.6 558.1
+select           2,644  427.1 497.3 512.1 530.7 561.6
+descriptor       693    421.7 542.7 551.2 569.3 578.5
+sampler          3,151  486.6 520.2 538.8 580.1 598.3
+egress           414    546.0 548.6 557.2 568.4 580.1
+================ ====== ===== ===== ===== ===== =====
+
+Within a unit 80% of the flops lie within 30 to 60 ps, but the unit means differ by up to 60 ps (the
+softmax and selection early, the ingress and requantizer late), and a few flops per unit sit 100 ps
+early. The tree builder balances each gated subtree on its own and the coarse gates' subtrees against
+each other only coarsely. ``-balance_levels`` was tried on this database and gave the same arrivals to
+the tenth of a picosecond, so the next tree adds delay at the early units' coarse gates instead.
