@@ -151,7 +151,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: function early constraints-check ci-flow ci
 
 function:
-	signoff run signoff/kpd.toml --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+	signoff run signoff/kpd.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 early: $(FLOW_DB)/4_2_global_place.odb
 	signoff run signoff/kpd.toml --early $< --out build/signoff/early -j $(SIGNOFF_JOBS)

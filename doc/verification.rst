@@ -44,7 +44,8 @@ halfload              cells at half the full rate
 idle                  a long idle stretch, then a small frame
 ===================== =============================================================================
 
-Before every landing CI runs ``signoff`` for the bench and its mutants.
+Before every landing CI runs ``signoff`` for the bench, its mutants and coverage. The runs reach 99.6% of
+the RTL's lines and 99.1% of its branches (commit ``e45c459``).
 
 Mutants
 -------
@@ -122,4 +123,4 @@ rise. The simulation for power uses behavioural models for the flops and clock g
 kit's sequential models ran at about 140 cycles a second on this netlist, and the kit's models for
 every other cell. The scan check compares 64 bits a chain to stay near ten minutes.
 
-Not run yet: gate-level simulation by ``signoff``, coverage, and every own check on a final netlist.
+Not run yet: gate-level simulation by ``signoff``, and every own check on a final netlist.

@@ -43,7 +43,8 @@ routing has not finished yet. Figures name the commit and run that made them (ru
 Closed:
 - RTL of every unit, one module per file, with two-level clock gating and scan ports.
 - Reference model, ten generated cases and the self-checking bench with twelve runs.
-- signoff's lock, design, bench and mutants checks (five survivors, listed in the verification notes).
+- signoff's lock, design, bench, mutants (five survivors, listed in the verification notes) and coverage
+  checks: 99.6% of lines and 99.1% of branches.
 - Constraints for the `func` and `shift` modes; floorplan, power grid, scan, placement and clock tree
   stages; the floorplan and constraint checks.
 
@@ -51,7 +52,7 @@ Open (rows in `signoff/pending`, each with its figure):
 - Routing, GDS, the final netlist and a full sign-off run in both modes.
 - Setup and hold after the clock tree (run 3 misses by 12 ps and 3.5 ps), and the register skew of 78 ps at
   FF that costs 12,107 hold buffers.
-- Coverage, which joins CI at RTL freeze, and gate-level simulation.
+- Gate-level simulation.
 - The project's own scripts (scan shift, four-state run, power at three loads, gated flop share, SLVT
   share) on a final netlist; they pass on run 2's placed netlist.
 - IR drop with the specification's bump feed.
@@ -64,11 +65,11 @@ sign-off command that judges the design. Only a SIGNOFF PASS from `signoff` coun
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: cases and model tests, signoff lock, design, bench and mutants, the flow through global placement with its checks, and signoff's early run |
+| `.ci/run` | the test command: cases and model tests, signoff lock, design, bench, mutants and coverage, the flow through global placement with its checks, and signoff's early run |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make synth floorplan pdn place cts route final` | the flow stage by stage, each saving a database under `build/flow/db` |
 | `make flow-report flow-check` | placed timing, layout picture and the floorplan check |
-| `make function` | signoff lock, design, bench and mutants |
+| `make function` | signoff lock, design, bench, mutants and coverage |
 
 Each flow stage reruns when the content of its scripts, constraints or RTL changes, not their dates.
 `FLOW_BUILD=build/NAME` runs the flow in another folder. CI places without timing to stay within its
