@@ -17,7 +17,7 @@ three logic channels between them and the stream band at mid-height, under the p
 **Not signed off.** The RTL is complete at full size and passes its bench and mutant checks. The
 design has been placed and taken through the clock tree and global routing (no overflow); detailed
 routing has not finished yet. Figures name the commit and run that made them (run records are in
-`runs/`). CI (`.ci/run`) passed on commit `7afde0f` in a fresh clone with an empty HOME: 33 checks, about 21 minutes. Later commits change records and documents only.
+`runs/`). CI (`.ci/run`) passed on commit `7afde0f` in a fresh clone with an empty HOME: 33 checks, about 21 minutes. Of the later commits only the one that adds coverage to `make function` touches CI, and that target passed on its own (lock, design, bench, coverage, mutants).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
