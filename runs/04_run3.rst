@@ -63,3 +63,12 @@ softmax and selection early, the ingress and requantizer late), and a few flops 
 early. The tree builder balances each gated subtree on its own and the coarse gates' subtrees against
 each other only coarsely. ``-balance_levels`` was tried on this database and gave the same arrivals to
 the tenth of a picosecond, so the next tree adds delay at the early units' coarse gates instead.
+
+Detailed routing (``flow/scripts/detail_route.tcl``, 8 threads) spent about 14 minutes on pin access and
+57 minutes on its first pass, which ended with::
+
+    [INFO DRT-0199]   Number of violations = 21670.
+
+It was still in its second pass when this record was written, so no routed database, DRC count or GDS
+exists yet. At this rate routing to a clean database needs one to two hours more, which the next run
+plans for from the start.
