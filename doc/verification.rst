@@ -50,9 +50,8 @@ the RTL's lines and 99.1% of its branches (commit ``e45c459``).
 Mutants
 -------
 
-The mutant check passes. Five mutants survive it on commit ``e45c459``. Three were examined by
-simulating each one over all twelve runs with a digest of every output in every cycle, and none changes
-an output:
+The mutant check passes, and four mutants survive it. Each was examined by simulating it over all
+twelve runs with a digest of every output in every cycle, and none changes an output:
 
 * ``kpd_select.sv``, a constant bit of ``FRONT_ALL`` inverted. The front is compared with the cell's
   column, which stays below 80, so 95 and 127 give the same answer.
@@ -60,12 +59,17 @@ an output:
   waits, and every flop then reloads its own value or a value that is recomputed before use.
 * ``kpd_select.sv``, ``drain_count == 2'd1`` inverted. It moves ``push_kind`` one cycle earlier inside a
   two-cycle state in which nothing reads it.
+* ``kpd_select.sv``, ``written_row_at`` stuck at 1. It matters only when a fetch waits beyond the
+  frame's end cell while the last written cell lies in an earlier row than the end cell. A pass fetches
+  a cell only after every earlier cell of the frame has been written, so the last written cell is then
+  the end cell itself.
 
-Two survivors appeared with commit ``e45c459`` and have not been examined yet: a stuck bit in the
-softmax's product tree and ``written_row_at`` stuck at 1 in the selection. They stay listed until a
-test catches them or a reason is found.
+A stuck bit in the softmax's product tree (bit 13 of the third partial product, left out of the sum row)
+survived because it changes a score only when the product lies within 2^13 of a step of 2^24, which no
+cell had reached. The corners case now ends with a 2 x 2 frame whose four points have products within
+128 of a step, one above and one below a step in each of the two product lanes, and the mutant fails it.
 
-A sixth mutant, the sampler advancing without its corner read, survived once because no run made a
+Another mutant, the sampler advancing without its corner read, survived once because no run made a
 descriptor write collide with a corner read. The corners case now forces such collisions, and the
 mutant fails it.
 

@@ -26,6 +26,7 @@ from kpd_model import (
     WestBeat,
     band_candidates,
     compute_cell,
+    exp2_neg,
     expect_end_line,
     expect_line,
     pack_bytes,
@@ -527,12 +528,48 @@ SAMPLING_PEAKS = [
 SAMPLING_FRAMES = 16
 SAMPLING_GAP = 1119
 
+# One cell each of a 2 x 2 frame, in raster order: the top logit in the frame's corner, one point
+# logit, and filler logits that set the sum. The point's product lies just above or just below a
+# step of its score (2^24), with bit 2 of the reciprocal and bit 11 of the exponential set. The
+# point is an odd pixel of the left cells and an even one of the right cells, so each of the two
+# product lanes of the softmax has a point on either side of a step.
+PRODUCT_CELLS = [
+    # top, point, filler, fillers, product above the step (negative: below it)
+    (68, 64, -127, 7, 8),
+    (57, 8, -123, 26, 46),
+    (5, -19, -75, 1, -73),
+    (48, 47, -126, 15, -97),
+]
+
+PRODUCT_THRESHOLD = 20
+PRODUCT_GAP = 4096
+
 CORNER_BANDS = {
     0: {(4, 4), (13, 6), (26, 5), (47, 5), (66, 7), (75, 6)},
     1: {(4, 14), (10, 9), (20, 12), (25, 9), (29, 14), (33, 9), (44, 11), (50, 9), (61, 13), (67, 10), (74, 9)},
     2: {(12, 23), (20, 18), (44, 18), (52, 19), (70, 21)},
     3: {(4, 27), (30, 25), (75, 27)},
 }
+
+
+def product_logits():
+    logits = np.zeros((16, 16), dtype=np.int64)
+    for n, (top, point, filler, fillers, _) in enumerate(PRODUCT_CELLS):
+        cell = np.full((8, 8), -128, dtype=np.int64)
+        cell[0, 0] = top
+        cell[5, 5] = point
+        spare = [(y, x) for y in range(8) for x in range(8) if (y < 3 or x < 3) and (y, x) != (0, 0)]
+        for y, x in spare[:fillers]:
+            cell[y, x] = filler
+
+        # Mirror the cell so that its top and fillers lie in the frame's border.
+        row, column = divmod(n, 2)
+        if column:
+            cell = np.fliplr(cell)
+        if row:
+            cell = np.flipud(cell)
+        logits[8 * row : 8 * row + 8, 8 * column : 8 * column + 8] = cell
+    return logits
 
 
 def case_corners():
@@ -577,6 +614,11 @@ def case_corners():
         coarse = rng.integers(-128, 128, (2, 4, DESCRIPTOR))
         features = peak_features(rng, 4, 2, peaks=SAMPLING_PEAKS, coarse=coarse)
         stim.frame(features, gaps=lambda n, k=k: SAMPLING_GAP + k if n == 0 else 0)
+
+    # scores at a step of the product
+    stim.frame_size(2, 2, gap=PRODUCT_GAP)
+    stim.threshold(PRODUCT_THRESHOLD)
+    stim.frame(identity_features(product_logits(), rng.integers(-128, 128, (2, 2, DESCRIPTOR))))
     text = [
         "Identity weights with unity scales, so each logit is a feature byte and the dustbin is 0.",
         "A 10 x 4 frame of crafted peaks: a plateau and ties across cell and band boundaries (the first",
@@ -588,6 +630,8 @@ def case_corners():
         "Then sixteen 4 x 2 frames with eight points in each band, the points alternating between",
         "corner columns. Each first cell is offered one cycle later than in the frame before, so its",
         "descriptor writes step across the corner reads of the previous frame's last band.",
+        "Last, after a pause, a 2 x 2 frame with one point a cell whose product lies within 128 of a",
+        "step of 2^24, two just above and two just below it, so a small product error changes its score.",
     ]
     return stim, text
 
@@ -612,14 +656,28 @@ def check_corners(model):
     assert len({found[1][k][0] for k in range(0, 3)}) == 1
     assert len({found[1][k][0] for k in range(3, 7)}) == 1
     assert model.frames[1].count == 0
-    assert len(model.frames) == 2 + SAMPLING_FRAMES
-    for frame in model.frames[2:]:
+    assert len(model.frames) == 3 + SAMPLING_FRAMES
+    for frame in model.frames[2:-1]:
         order = []
         for band in range(2):
             points = band_candidates(frame.scores, frame.width, frame.height, frame.threshold, band)
             assert len(points) == 8, (frame.sequence, band, points)
             order += [(2 * x - 7) >> 4 for _, x, _ in points]
         assert all(order[k] != order[k + 1] for k in range(len(order) - 1)), (frame.sequence, order)
+
+    frame = model.frames[-1]
+    for n, (top, point, _, _, offset) in enumerate(PRODUCT_CELLS):
+        row, column = divmod(n, 2)
+        x, y = 5 + 5 * column, 5 + 5 * row
+        points = band_candidates(frame.scores, frame.width, frame.height, frame.threshold, row)
+        assert [(x, y)] == [p[1:] for p in points if p[1] // 8 == column], (n, points)
+        logits = product_logits()[8 * row : 8 * row + 8, 8 * column : 8 * column + 8].reshape(64).tolist() + [0]
+        exponentials = [exp2_neg(top - q) for q in logits]
+        reciprocal = (1 << 32) // sum(exponentials)
+        product = exp2_neg(top - point) * reciprocal
+        assert product - ((product + (1 << 23)) >> 24 << 24) == offset, (n, product)
+        assert product >> 24 == frame.scores[y, x] < 255
+        assert reciprocal >> 2 & 1 and exp2_neg(top - point) >> 11 & 1
 
 
 def case_halfload():
