@@ -39,7 +39,7 @@ reset (two seeds)     resets in mid-cell, in mid-record and inside a packet, res
 truncate              frames closed early by a frame start and by short and long cells
 corners               ties, plateaus, the border, the threshold, a zero descriptor, best points in a
                       band's last columns and at the frame's end, descriptor writes against corner
-                      reads
+                      reads, scores whose products lie just above and below a step of 2^24
 halfload              cells at half the full rate
 idle                  a long idle stretch, then a small frame
 ===================== =============================================================================
