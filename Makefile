@@ -34,7 +34,7 @@ $(STAMPS)/$(1).sha1: FORCE
 endef
 .PHONY: FORCE
 
-.PHONY: synth floorplan pdn place cts route final flow-report flow-check flow-ci
+.PHONY: synth floorplan pdn place cts route eco final flow-report flow-check flow-ci
 
 synth: $(FLOW_NETLIST)
 
@@ -89,9 +89,10 @@ FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 cts: $(FLOW_DB)/5_1_cts.odb
 route: $(FLOW_DB)/5_3_route.odb
+eco: $(FLOW_DB)/5_4_eco.odb
 final: $(FLOW_FINAL)/kpd.gds
 
-$(eval $(call stamp_rule,cts,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
+$(eval $(call stamp_rule,cts,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/scan_restitch.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
 $(FLOW_DB)/5_1_cts.odb: $(FLOW_DB)/4_4_place.odb $(call stamp,cts)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/cts.tcl)
 
@@ -103,8 +104,12 @@ $(eval $(call stamp_rule,detail_route,$(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SE
 $(FLOW_DB)/5_3_route.odb: $(FLOW_DB)/5_2_grt.odb $(call stamp,detail_route)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/detail_route.tcl)
 
+$(eval $(call stamp_rule,eco,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/5_4_eco.odb: $(FLOW_DB)/5_3_route.odb $(call stamp,eco)
+	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/eco.tcl)
+
 $(eval $(call stamp_rule,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
-$(FLOW_FINAL)/kpd.odb: $(FLOW_DB)/5_3_route.odb $(call stamp,final)
+$(FLOW_FINAL)/kpd.odb: $(FLOW_DB)/5_4_eco.odb $(call stamp,final)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/final.tcl)
 
 # KLayout reads the LEF paths in its technology file from the DEF's folder, so a run-time copy of the
@@ -173,6 +178,15 @@ ci-flow:
 
 ci: cases-check model-test function ci-flow
 
+# The whole sign-off from a clean checkout: the flow to GDS, the command in full, then the project's own
+# checks on the final views. It runs outside CI.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run signoff/kpd.toml --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
 # OWN CHECKS
 # The checks read the final views unless OWN_NETLIST, OWN_DB and OWN_SPEF name others. With OWN_SPEF
 # empty, power estimates parasitics from the placement in OWN_DB.
@@ -187,9 +201,9 @@ OWN_SRAM_MODEL := tb/models/fakeram7_256x256.v
 OWN_SIM_NETLIST := $(OWN_BUILD)/kpd_sim.v
 OWN_NETLIST_ARGS := --models $(OWN_CELL_MODELS) $(OWN_SRAM_MODEL)
 
-.PHONY: own-checks scan-check xcheck power-check gating-check slvt-check FORCE
+.PHONY: own-checks scan-check xcheck power-check gating-check slvt-check clock-check FORCE
 
-own-checks: scan-check xcheck gating-check slvt-check power-check
+own-checks: scan-check xcheck gating-check slvt-check clock-check power-check
 
 # The path is kept in a file so that a netlist named by OWN_NETLIST rebuilds the simulations even when
 # it is older than the one before.
@@ -271,3 +285,10 @@ gating-check:
 # SLVT share of the cells in the database
 slvt-check:
 	CHECK_DB=$(OWN_DB) openroad -no_init -exit scripts/slvt_share.tcl
+
+# Clock skew and insertion delay, registers and SRAMs apart, with the SRAM offset at FF
+clock-check:
+	@mkdir -p $(OWN_BUILD)/clock
+	CHECK_DB=$(OWN_DB) CHECK_SPEF=$(OWN_SPEF) CHECK_REPORT_DIR=$(OWN_BUILD)/clock \
+	  openroad -no_init -exit -threads 4 scripts/clock_check.tcl 2>&1 | tee $(OWN_BUILD)/clock/clock.log; \
+	test $${PIPESTATUS[0]} -eq 0 && grep -q '^CLOCK PASS' $(OWN_BUILD)/clock/clock.log

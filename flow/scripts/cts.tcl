@@ -29,6 +29,18 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_arrivals cts_built
+
+# BALANCE AND SCAN ORDER
+# Early subtrees are delayed to the registers' 95th percentile at SS, in steps of one tree buffer, and the
+# scan chains are then ordered by clock leaf (see the two scripts).
+source flow/scripts/clock_balance.tcl
+source flow/scripts/scan_restitch.tcl
+set balance_buffers [::clock_balance::balance clk ss BUFx8_ASAP7_75t_L 20e-12 0.95 12]
+puts "cts: $balance_buffers balancing buffers"
+::scan_restitch::restitch 8
+estimate_parasitics -placement
+report_clock_arrivals cts_balanced
 
 # SRAM OFFSET
 # An SRAM input needs 50 ps of hold. The SRAMs' clock is set that far ahead of the registers' mean at ff,
@@ -151,6 +163,7 @@ report_clock_arrivals cts_tree
 
 # TIMING REPAIR
 # Setup is repaired with SLVT allowed, hold with LVT and RVT buffers only and a margin for routing.
+repair_design
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set_dont_use $slvt_cells

@@ -28,6 +28,27 @@ if {$antenna_nets > 0} {
   error "global_route: $antenna_nets nets break the antenna rules"
 }
 
+# TIMING REPAIR
+# Global-route parasitics see the long nets that placement estimates miss. Setup is repaired with SLVT
+# allowed and hold with LVT and RVT buffers, each followed by legalization and an incremental route of
+# the nets that changed.
+estimate_parasitics -global_routing
+report_stage_timing grt_before_repair
+global_route -start_incremental
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin 5 -repair_tns 100
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+global_connect
+
+set antenna_nets [check_antennas -report_file $report_dir/grt_antennas.rpt]
+if {$antenna_nets > 0} {
+  error "global_route: $antenna_nets nets break the antenna rules after repair"
+}
+
 # TIMING
 estimate_parasitics -global_routing
 report_stage_timing grt
