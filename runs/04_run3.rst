@@ -69,6 +69,7 @@ Detailed routing (``flow/scripts/detail_route.tcl``, 8 threads) spent about 14 m
 
     [INFO DRT-0199]   Number of violations = 21670.
 
-It was still in its second pass when this record was written, so no routed database, DRC count or GDS
-exists yet. At this rate routing to a clean database needs one to two hours more, which the next run
-plans for from the start.
+The session ended in its second pass. The next session started it again from the same database with
+``detailed_route`` now writing its database whatever is left, and the first pass repeated exactly (21,670
+violations after 68 minutes, 25.8 GB). It was stopped in the second pass once runs 4 and 5 had built
+better trees on the same placement, so run 3 has no routed database.

@@ -88,3 +88,43 @@ Area is the standard-cell area without fill and taps.
      - not routed
      - 12,109
      - ``04_run3.rst``
+   * - 4
+     - uncommitted first balance script on ``e45c459``'s placement
+     - clock tree
+     - -3.1
+     - -0.003
+     - -0.5
+     - not run
+     - not routed
+     - 10,578 before the tree
+     - ``05_balanced_tree.rst``
+   * - 4
+     - uncommitted first balance script on ``e45c459``'s placement
+     - global route
+     - +4.5
+     - 0.0
+     - +8.0
+     - 0
+     - detailed routing stopped
+     - 11,731 (51.3%)
+     - ``05_balanced_tree.rst``
+   * - 5
+     - ``2dbeeed`` on ``e45c459``'s placement
+     - clock tree
+     - +0.6
+     - 0.0
+     - -1.3
+     - not run
+     - not routed
+     - 10,578 before the tree
+     - ``05_balanced_tree.rst``
+   * - 5
+     - ``2dbeeed`` on ``e45c459``'s placement
+     - global route
+     - +5.1
+     - 0.0
+     - +8.0
+     - 0
+     - in detailed routing
+     - 11,539 (50.5%)
+     - ``05_balanced_tree.rst``
