@@ -210,7 +210,15 @@ synchronized reset forces every enable on so that the reset reaches gated flops.
 
 For scan every flop but the synchronizer's is swapped to SDFH after synthesis and stitched by
 placement into eight balanced chains. SDFH has only an inverting output, so the chains invert.
-``scan_en`` is also the test enable of every clock gate.
+``scan_en`` is also the test enable of every clock gate. Once the clock tree is built, each chain
+keeps its flops and ends, and its interior is reordered so that flops on one clock leaf follow each
+other. Links between leaves, which need hold buffers at FF, are then about one per leaf.
+
+The clock tree is built from the south ``clk`` pin through the coarse and fine gates with BUFx12 and
+BUFx8 buffers in LVT. Subtrees that the builder leaves early are then delayed by buffers to the
+registers' 95th percentile of arrival at SS. The SRAM clock pins are taken off the tree while it is
+built and then hung on buffers of their own unit's subtree, about 60 ps ahead of the registers' mean
+arrival at FF, which covers the macros' 50 ps input hold and the 8 ps hold uncertainty.
 
 Floorplan
 ---------
