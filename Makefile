@@ -112,6 +112,11 @@ $(eval $(call stamp_rule,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/clock_r
 $(FLOW_FINAL)/kpd.odb: $(FLOW_DB)/5_4_eco.odb $(call stamp,final)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/final.tcl)
 
+# The outline at 53% from the final cell area, which fixes the floorplan from RTL freeze on
+.PHONY: outline
+outline: $(FLOW_FINAL)/kpd.odb
+	openroad -no_init -exit $(FLOW_SCRIPTS)/outline.tcl 2>&1 | grep '^outline:'
+
 # KLayout reads the LEF paths in its technology file from the DEF's folder, so a run-time copy of the
 # platform's file is written there. The fakeram has no layout in the kit and stays an empty cell.
 $(FLOW_FINAL)/kpd.gds: $(FLOW_FINAL)/kpd.odb

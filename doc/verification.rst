@@ -127,4 +127,6 @@ rise. The simulation for power uses behavioural models for the flops and clock g
 kit's sequential models ran at about 140 cycles a second on this netlist, and the kit's models for
 every other cell. The scan check compares 64 bits a chain to stay near ten minutes.
 
-Not run yet: gate-level simulation by ``signoff``, and every own check on a final netlist.
+``signoff``'s gate-level simulation passed all twelve runs from three random starts and from all ones
+on the synthesized netlist and on run 5's global-route netlist (24 items). The own checks have not yet
+run on a final netlist.

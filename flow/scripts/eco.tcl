@@ -10,7 +10,7 @@ set_dont_use $slvt_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # ECO ON THE ROUTED DATABASE
-# One round: timing from extracted parasitics, setup and hold repair, legalization of the new and resized
+# One round: timing from extracted parasitics, slew, setup and hold repair, legalization of the new and resized
 # cells only, the wires of every touched net destroyed and routed again, then fill. The database is written
 # whatever is left; eco_summary.txt gives the DRC count and the slack, and final reports them.
 define_process_corner -ext_model_index 0 X
@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set_dont_use $slvt_cells
@@ -73,12 +74,22 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 global_connect
 
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -verbose 1
-set report [open $report_dir/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
+# The router runs again unless repair changed nothing and the routed database was clean.
+proc drc_count {file} {
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
+}
+set violations [drc_count $report_dir/drt_drc.rpt]
+if {[dict size $touched] > 0 || $violations > 0} {
+  detailed_route \
+    -output_drc $report_dir/eco_drc.rpt \
+    -verbose 1
+  set violations [drc_count $report_dir/eco_drc.rpt]
+} else {
+  puts "eco: nothing to route again"
+}
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
 # FILL

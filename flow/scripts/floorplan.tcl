@@ -45,17 +45,12 @@ set expected_area [expr {($cell_area + $scan_growth) * (1.0 + $growth_allowance)
 set core_area [expr {$expected_area / $utilization_target + $macro_area}]
 
 # OUTLINE
-# The die is 1.2:1 with its long side west to east. The core keeps a margin of four rows for pin escape.
-set site_width 0.054
-set row_height 0.270
-set margin [expr {4 * $row_height}]
-set linear [expr {2 * $margin * ($aspect_ratio + 1)}]
-set constant [expr {4 * $margin * $margin - $core_area}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect_ratio * $constant)) / (2 * $aspect_ratio)}]
-set core_height [expr {ceil(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {round(($aspect_ratio * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
+# From RTL freeze the outline is fixed in the settings. Before it, the die is sized from the cell area.
+if {[llength $outline]} {
+  lassign [outline_core $outline] die_width die_height core_width core_height margin
+} else {
+  lassign [outline_for_core_area $core_area] die_width die_height core_width core_height margin
+}
 set stream_gap [expr {$core_height - 2 * $macro_height}]
 puts [format "floorplan: cell area %.0f um2, scan growth %.0f, expected %.0f, core %.1f x %.1f, die %.1f x %.1f, stream gap %.1f um" \
   $cell_area $scan_growth $expected_area $core_width $core_height $die_width $die_height $stream_gap]

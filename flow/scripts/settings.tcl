@@ -26,6 +26,32 @@ set growth_allowance 0.15
 set aspect_ratio 1.2
 set macro_halo 1.0
 set tap_distance 25
+set outline {}
+
+# OUTLINE
+# The die is 1.2:1 with its long side west to east, and the core keeps a margin of four rows for pin
+# escape. Both procs give {die_width die_height core_width core_height margin} in um.
+set site_width 0.054
+set row_height 0.270
+proc outline_for_core_area {core_area} {
+  global aspect_ratio row_height
+  set margin [expr {4 * $row_height}]
+  set linear [expr {2 * $margin * ($aspect_ratio + 1)}]
+  set constant [expr {4 * $margin * $margin - $core_area}]
+  set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect_ratio * $constant)) / (2 * $aspect_ratio)}]
+  set core_height [expr {ceil(($die_height - 2 * $margin) / $row_height) * $row_height}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  return [outline_core [list [expr {$aspect_ratio * $die_height}] $die_height]]
+}
+
+proc outline_core {die} {
+  global row_height site_width
+  lassign $die die_width die_height
+  set margin [expr {4 * $row_height}]
+  set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+  set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
+  return [list [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}] $core_width $core_height $margin]
+}
 
 # CELLS THAT STAY OUT
 # The kit bars its smallest drives and the scan and gate cells from synthesis. DFFHQx4 has no scan twin.

@@ -14,23 +14,27 @@ three logic channels between them and the stream band at mid-height, under the p
 
 ## Status
 
-**Not signed off.** The RTL is complete at full size and passes its bench and mutant checks. The
-design has been placed and taken through the clock tree and global routing (no overflow); detailed
-routing has not finished yet. Figures name the commit and run that made them (run records are in
-`runs/`). CI (`.ci/run`) passed on commit `7afde0f` in a fresh clone with an empty HOME: 33 checks, about 21 minutes. Of the later commits only the one that adds coverage to `make function` touches CI, and that target passed on its own (lock, design, bench, coverage, mutants).
+**Not signed off.** The RTL is complete at full size and passes its bench, mutant, coverage and
+gate-level checks. Run 5 has been placed, taken through a balanced clock tree and global routing (no
+overflow, timing met with global-route parasitics), and is in detailed routing; no routed database,
+GDS or full sign-off run exists yet. Figures name the commit and run that made them (run records are
+in `runs/`). CI (`.ci/run`) passed on commit `7afde0f` in a fresh clone with an empty HOME: 33 checks,
+about 21 minutes; later commits have not been through it yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock, setup at SS after placement | 1.0 GHz | +18.1 ps worst slack | run 3, `e45c459` |
-| Clock, setup at SS after the clock tree | 1.0 GHz | -12.1 ps worst slack, -12 ps total | run 3, `e45c459` |
-| Clock, setup at SS after global route | 1.0 GHz | -36.0 ps worst slack, -2.55 ns total | run 3, `e45c459` |
-| Hold at FF after the clock tree | no violation | -3.5 ps | run 3, `e45c459` |
+| Clock, setup at SS after the clock tree | 1.0 GHz | +0.6 ps worst slack | run 5, `2dbeeed` on run 3's placement |
+| Clock, setup at SS after global route | 1.0 GHz | +5.1 ps worst slack, no negative slack | run 5, `2dbeeed` |
+| Hold at FF after global route | no violation | +8.0 ps | run 5, `2dbeeed` |
+| Register clock skew at global route | (port registers within 30 ps or 5% of the mean) | 80.4 ps at SS, 57.4 ps at FF, all registers | run 5, `2dbeeed` |
+| SRAM clock offset at FF | 58 ps or more (50 ps input hold and 8 ps uncertainty) | 58.3 ps at global route | run 5, `2dbeeed` |
 | Cells after synthesis | about 50,000 (ceiling 100,000) | 67,344 | run 3 synthesis, `e45c459` |
 | Dot width | 24 to 48 | 32 | bench, `e45c459` |
-| Cell interval | at most 688 cycles | 516 cycles | bench workload run, `e45c459` |
+| Cell interval | at most 688 cycles | 516 cycles | bench workload run, RTL and gate level |
 | Multiplier slots a cell | at most 16,512 | 16,512 | 516 x 32 |
-| Band latency | at most 2,048 cycles | 1,533 cycles | bench workload run, `e45c459` |
-| Utilization | 53% of the macro-free core | 53.0% after the clock tree | run 3, `e45c459` |
+| Band latency | at most 2,048 cycles | 1,533 cycles | bench workload run, RTL and gate level |
+| Utilization | 53% of the macro-free core | 50.5% at global route (missed) | run 5, `2dbeeed` |
 | SLVT share | at most 28% of cells | 0.00% after placement | run 3, `e45c459`; `make slvt-check` on run 2 |
 | Macro area | at least 25,000 um2 | 25,137 um2 (nine macros) | floorplan |
 | Static IR drop | at most 3% per rail | not measured yet | |
@@ -43,19 +47,22 @@ routing has not finished yet. Figures name the commit and run that made them (ru
 Closed:
 - RTL of every unit, one module per file, with two-level clock gating and scan ports.
 - Reference model, ten generated cases and the self-checking bench with twelve runs.
-- signoff's lock, design, bench, mutants (five survivors, listed in the verification notes) and coverage
-  checks: 99.6% of lines and 99.1% of branches.
-- Constraints for the `func` and `shift` modes; floorplan, power grid, scan, placement and clock tree
-  stages; the floorplan and constraint checks.
+- signoff's lock, design, bench, mutants and coverage checks (99.6% of lines and 99.1% of branches;
+  four mutant survivors, each shown output-invisible in the verification notes).
+- signoff's gatesim, equiv, rtl, structure and crossings on run 5's global-route netlist, in a partial
+  run whose configuration named that database in place of the final one.
+- Constraints for the `func` and `shift` modes; floorplan, power grid, scan, placement, clock tree
+  with balancing and scan order by clock leaf, global route with repair, detailed route, ECO and
+  final stages; the floorplan and constraint checks.
 
 Open (rows in `signoff/pending`, each with its figure):
-- Routing, GDS, the final netlist and a full sign-off run in both modes.
-- Setup and hold after the clock tree (run 3 misses by 12 ps and 3.5 ps), and the register skew of 78 ps at
-  FF that costs 12,107 hold buffers.
-- Gate-level simulation.
+- Detailed routing of run 5, the ECO stage, GDS, the final netlist and a full sign-off run in both modes.
+- Utilization of run 5 at 50.5%, under the 53% target: the outline is to be derived from this pass's
+  cell area at RTL freeze.
 - The project's own scripts (scan shift, four-state run, power at three loads, gated flop share, SLVT
-  share) on a final netlist; they pass on run 2's placed netlist.
+  share, clock arrivals) on a final netlist; all but the clock check pass on run 2's placed netlist.
 - IR drop with the specification's bump feed.
+- RTL freeze.
 
 ## Using it
 
@@ -67,7 +74,10 @@ sign-off command that judges the design. Only a SIGNOFF PASS from `signoff` coun
 |---|---|
 | `.ci/run` | the test command: cases and model tests, signoff lock, design, bench, mutants and coverage, the flow through global placement with its checks, and signoff's early run |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make synth floorplan pdn place cts route final` | the flow stage by stage, each saving a database under `build/flow/db` |
+| `make synth floorplan pdn place cts route eco final` | the flow stage by stage, each saving a database under `build/flow/db`; `final` also writes the GDS |
+| `make signoff` | the flow to GDS, then `signoff` in full and the project's own checks; outside CI |
+| `make own-checks` | scan shift, four-state run, power, gating share, SLVT share and clock arrivals on the final views |
+| `make outline` | the die that gives 53% utilization from the final cell area at 1.2:1 |
 | `make flow-report flow-check` | placed timing, layout picture and the floorplan check |
 | `make function` | signoff lock, design, bench, mutants and coverage |
 
