@@ -228,9 +228,14 @@ macro footprints leave free, and the requirement is 53%. The sign-off tool's uti
 macros too and reads about 80%, so the floorplan check reports this definition.
 
 The outline is a 1.2:1 rectangle, long side west to east. With a standard-cell area ``A`` and nine
-macros of 33.25 x 84 um (25,137 um2), the core is ``A / 0.53 + 25,137`` um2. The macros stand
-upright in five columns against the north and south edges, with their M4 pins facing the logic that
-they serve.
+macros of 33.25 x 84 um (25,137 um2), the core is ``A / 0.53 + 25,137`` um2, and the die adds a margin
+of four rows on each side. The macros stand upright in five columns against the north and south
+edges, with their M4 pins facing the logic that they serve.
+
+The RTL is frozen at the RTL of commit ``e45c459``, which the first full pass (run 5) took to a routed
+database. From the freeze the outline is fixed at 239.760 x 199.800 um (47,904 um2), derived from that
+pass's routed cell area of 11,539 um2. Its core of 237.600 x 197.640 um leaves 21,822 um2 beside the
+macros, which those cells fill to 52.9%. Later RTL changes are ECOs on the frozen design.
 
 =================== ======= ======= ===============================
 Column, west to east North   South   Pins face

@@ -82,9 +82,11 @@ proc drc_count {file} {
   return $count
 }
 set violations [drc_count $report_dir/drt_drc.rpt]
+# The router is held to ten passes: run 5's route spent over 20 minutes a pass on its last six markers.
 if {[dict size $touched] > 0 || $violations > 0} {
   detailed_route \
     -output_drc $report_dir/eco_drc.rpt \
+    -droute_end_iter 10 \
     -verbose 1
   set violations [drc_count $report_dir/eco_drc.rpt]
 } else {

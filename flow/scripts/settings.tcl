@@ -26,7 +26,8 @@ set growth_allowance 0.15
 set aspect_ratio 1.2
 set macro_halo 1.0
 set tap_distance 25
-set outline {}
+# Die at RTL freeze: 53% of the macro-free core from run 5's routed cell area of 11,539 um2 (make outline)
+set outline {239.760 199.800}
 
 # OUTLINE
 # The die is 1.2:1 with its long side west to east, and the core keeps a margin of four rows for pin

@@ -14,7 +14,9 @@ three logic channels between them and the stream band at mid-height, under the p
 
 ## Status
 
-**Not signed off.** The RTL is complete at full size and passes its bench, mutant, coverage and
+**RTL frozen, not signed off.** The RTL is frozen at the RTL of commit `e45c459`, and the floorplan
+takes the outline derived from the first full pass from then on: 239.760 x 199.800 um (47,904 um2),
+which gives 52.9% utilization with that pass's routed cell area of 11,539 um2. The RTL is complete at full size and passes its bench, mutant, coverage and
 gate-level checks. Run 5 has been placed, taken through a balanced clock tree and global routing (no
 overflow, timing met with global-route parasitics), and is in detailed routing; no routed database,
 GDS or full sign-off run exists yet. Figures name the commit and run that made them (run records are
@@ -57,12 +59,11 @@ Closed:
 
 Open (rows in `signoff/pending`, each with its figure):
 - Detailed routing of run 5, the ECO stage, GDS, the final netlist and a full sign-off run in both modes.
-- Utilization of run 5 at 50.5%, under the 53% target: the outline is to be derived from this pass's
-  cell area at RTL freeze.
+- Utilization of run 5 at 50.5%, under the 53% target. The outline derived at RTL freeze gives 52.9%
+  for the same cells, for the next pass.
 - The project's own scripts (scan shift, four-state run, power at three loads, gated flop share, SLVT
   share, clock arrivals) on a final netlist; all but the clock check pass on run 2's placed netlist.
 - IR drop with the specification's bump feed.
-- RTL freeze.
 
 ## Using it
 
