@@ -125,6 +125,16 @@ Area is the standard-cell area without fill and taps.
      - 0.0
      - +8.0
      - 0
-     - in detailed routing
+     - routed
      - 11,539 (50.5%)
      - ``05_balanced_tree.rst``
+   * - 5
+     - ``2dbeeed``
+     - detailed route
+     - -15.0
+     - -0.015
+     - +2.1
+     - 0
+     - 0
+     - 11,539 (50.5%)
+     - ``06_run5_route.rst``

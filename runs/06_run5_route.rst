@@ -1,0 +1,42 @@
+Run 5: detailed routing, ECO and final views
+=============================================
+
+Detailed routing ran on run 5's global-route database (commit ``2dbeeed``) with 14 threads and no
+other heavy job, since it needs up to 35 GB. The stage took 13,276 s, 3 h 34 min of it in the router's
+passes, and ended clean::
+
+    pass  kind            time      violations after
+    0     full            43 min    21,953
+    1     full            61 min     3,026
+    2     full            45 min     1,893
+    3     markers         27 min        72
+    4     guide tiles      5 min         6
+    5     guide tiles      3 min         6
+    6     stubborn tiles  29 min         0
+
+    detail_route: 0 violations
+    [INFO ANT-0002] Found 0 net violations.
+    Total wire length = 571092 um.
+    Total number of vias = 787934.
+
+The six markers left after pass 4 were two M2 shorts between signal nets beside the east column's
+SRAM pins (x = 206.5 um), an M4 spacing and a V3 cut spacing on a softmax clock-gate net, an M3
+spacing to VSS and one recheck. The stubborn-tile pass spent 29 minutes on them. The route stage is
+now held to eight passes and the ECO route to ten, so that a few stubborn markers fall to the ECO
+stage instead of holding up the route.
+
+ECO stage
+---------
+
+``flow/scripts/eco.tcl`` reads the routed database, extracts parasitics (OpenRCX, the kit's one set of
+rules, read into all three corners) and times it. Before repair::
+
+    setup_wns_ss_ps -15.0      (one endpoint: u_ingress.present to u_head_array.times_one[6])
+    hold_wns_ff_ps 2.1
+
+Repair swapped one cell to a faster threshold and put three hold buffers on paths within the 4 ps hold
+margin::
+
+    [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    eco: 3 cells added, 11 nets touched, 0 wires destroyed

@@ -17,9 +17,10 @@ three logic channels between them and the stream band at mid-height, under the p
 **RTL frozen, not signed off.** The RTL is frozen at the RTL of commit `e45c459`, and the floorplan
 takes the outline derived from the first full pass from then on: 239.760 x 199.800 um (47,904 um2),
 which gives 52.9% utilization with that pass's routed cell area of 11,539 um2. The RTL is complete at full size and passes its bench, mutant, coverage and
-gate-level checks. Run 5 has been placed, taken through a balanced clock tree and global routing (no
-overflow, timing met with global-route parasitics), and is in detailed routing; no routed database,
-GDS or full sign-off run exists yet. Figures name the commit and run that made them (run records are
+gate-level checks. Run 5 has been placed, taken through a balanced clock tree, global routing (no
+overflow) and detailed routing, which ended with no violation. With extracted parasitics the routed
+database misses setup at one endpoint by 15.0 ps and meets hold. The ECO stage, the final views, the
+GDS and the full sign-off run are still to come at this commit. Figures name the commit and run that made them (run records are
 in `runs/`). CI (`.ci/run`) passed on commit `7afde0f` in a fresh clone with an empty HOME: 33 checks,
 about 21 minutes; later commits have not been through it yet.
 
@@ -29,6 +30,9 @@ about 21 minutes; later commits have not been through it yet.
 | Clock, setup at SS after the clock tree | 1.0 GHz | +0.6 ps worst slack | run 5, `2dbeeed` on run 3's placement |
 | Clock, setup at SS after global route | 1.0 GHz | +5.1 ps worst slack, no negative slack | run 5, `2dbeeed` |
 | Hold at FF after global route | no violation | +8.0 ps | run 5, `2dbeeed` |
+| Clock, setup at SS after detailed route, extracted | 1.0 GHz | -15.0 ps at one endpoint | run 5, `2dbeeed` |
+| Hold at FF after detailed route, extracted | no violation | +2.1 ps | run 5, `2dbeeed` |
+| Router's DRC markers | none | 0 after seven passes | run 5, `2dbeeed` |
 | Register clock skew at global route | (port registers within 30 ps or 5% of the mean) | 80.4 ps at SS, 57.4 ps at FF, all registers | run 5, `2dbeeed` |
 | SRAM clock offset at FF | 58 ps or more (50 ps input hold and 8 ps uncertainty) | 58.3 ps at global route | run 5, `2dbeeed` |
 | Cells after synthesis | about 50,000 (ceiling 100,000) | 67,344 | run 3 synthesis, `e45c459` |
@@ -58,7 +62,7 @@ Closed:
   final stages; the floorplan and constraint checks.
 
 Open (rows in `signoff/pending`, each with its figure):
-- Detailed routing of run 5, the ECO stage, GDS, the final netlist and a full sign-off run in both modes.
+- The ECO stage of run 5, GDS, the final netlist and a full sign-off run in both modes.
 - Utilization of run 5 at 50.5%, under the 53% target. The outline derived at RTL freeze gives 52.9%
   for the same cells, for the next pass.
 - The project's own scripts (scan shift, four-state run, power at three loads, gated flop share, SLVT
