@@ -21,9 +21,7 @@ passes, and ended clean::
 
 The six markers left after pass 4 were two M2 shorts between signal nets beside the east column's
 SRAM pins (x = 206.5 um), an M4 spacing and a V3 cut spacing on a softmax clock-gate net, an M3
-spacing to VSS and one recheck. The stubborn-tile pass spent 29 minutes on them. The route stage is
-now held to eight passes and the ECO route to ten, so that a few stubborn markers fall to the ECO
-stage instead of holding up the route.
+spacing to VSS and one recheck. The stubborn-tile pass spent 29 minutes on them and cleared them.
 
 ECO stage
 ---------
@@ -34,9 +32,19 @@ rules, read into all three corners) and times it. Before repair::
     setup_wns_ss_ps -15.0      (one endpoint: u_ingress.present to u_head_array.times_one[6])
     hold_wns_ff_ps 2.1
 
-Repair swapped one cell to a faster threshold and put three hold buffers on paths within the 4 ps hold
-margin::
+The first version of the stage repaired with ``repair_timing`` inside ``global_route
+-start_incremental`` and ``-end_incremental``, then ran the router again. Repair swapped one cell to a
+faster threshold and put three hold buffers on paths within its 4 ps hold margin::
 
     [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
     [INFO RSZ-0032] Inserted 3 hold buffers.
     eco: 3 cells added, 11 nets touched, 0 wires destroyed
+
+The router then did track assignment for every net again (341,677 vertical wires) and reported
+954,192 markers halfway through its first pass, so it took the existing wires as obstacles for a
+complete new route. The stage was stopped after 33 minutes. None of the eleven touched nets had a
+wire left to destroy, which points at the incremental global route having replaced every net's guides.
+
+The stage now mends setup by threshold swaps alone. A cell's LVT, RVT and SLVT masters share footprint
+and pins, so ``swapMaster`` leaves every wire valid and nothing is routed again. Hold, met at +2.1 ps,
+is reported and not repaired, since a hold buffer would need the router.

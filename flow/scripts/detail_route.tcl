@@ -4,13 +4,10 @@ source flow/scripts/rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # DETAILED ROUTE
-# The database is written whatever the router leaves, and the ECO stage that follows mends the last
-# timing and DRC violations. The router is held to eight passes: in run 5 the first five took 3.5 hours
-# and left six markers, on which each later pass spent over 20 minutes.
+# The database is written whatever the router leaves, and the ECO stage reports its markers.
 detailed_route \
   -output_drc $report_dir/drt_drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter 8 \
   -verbose 1
 
 set report [open $report_dir/drt_drc.rpt]

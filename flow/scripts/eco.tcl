@@ -5,14 +5,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source flow/scripts/clock_report.tcl
-set_dont_use $dont_use_cells
-set_dont_use $slvt_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # ECO ON THE ROUTED DATABASE
-# One round: timing from extracted parasitics, slew, setup and hold repair, legalization of the new and resized
-# cells only, the wires of every touched net destroyed and routed again, then fill. The database is written
-# whatever is left; eco_summary.txt gives the DRC count and the slack, and final reports them.
+# Timing comes from extracted parasitics. Setup misses are mended by threshold swaps alone: the LVT, RVT
+# and SLVT masters of a cell share footprint and pins, so the routing stands and no net is routed again.
+# Run 5's first ECO also inserted buffers, after which the router took every net as unrouted and laid
+# 954,000 markers in its first pass, so the stage adds no cell. Hold is reported, not repaired.
 define_process_corner -ext_model_index 0 X
 proc read_extracted {name} {
   global platform_dir report_dir
@@ -25,86 +24,59 @@ proc read_extracted {name} {
 read_extracted eco_before
 report_stage_timing eco_before
 
+# THRESHOLD SWAPS
+# Each round takes the worst path to every failing endpoint and moves its LVT and RVT data cells to SLVT.
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-global_route -start_incremental
-repair_design
-unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 0 -repair_tns 100
-set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 4
-
-# Cells unchanged by repair stay where they are; only new and resized cells are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Nets on a new, resized or moved cell lose their wires, so that the router lays them again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+set cells_before [llength [$block getInsts]]
+set swapped {}
+for {set round 0} {$round < 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+  if {![llength $ends]} break
+  set changed 0
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL target]} continue
+      set target_master [[ord::get_db] findMaster $target]
+      if {$target_master eq "NULL"} continue
+      $inst swapMaster $target_master
+      dict set swapped [$inst getName] $master
+      incr changed
+    }
   }
+  puts "eco: round $round, [llength $ends] failing endpoints, $changed cells swapped to SLVT"
+  if {!$changed} break
 }
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
+if {[llength [$block getInsts]] != $cells_before} {
+  error "eco: the cell count changed, so the routing no longer holds"
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets touched, $destroyed wires destroyed"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-global_connect
-
-# The router runs again unless repair changed nothing and the routed database was clean.
-proc drc_count {file} {
-  set report [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  return $count
-}
-set violations [drc_count $report_dir/drt_drc.rpt]
-# The router is held to ten passes: run 5's route spent over 20 minutes a pass on its last six markers.
-if {[dict size $touched] > 0 || $violations > 0} {
-  detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
-    -droute_end_iter 10 \
-    -verbose 1
-  set violations [drc_count $report_dir/eco_drc.rpt]
-} else {
-  puts "eco: nothing to route again"
-}
-check_antennas -report_file $report_dir/eco_antennas.rpt
+puts "eco: [dict size $swapped] cells swapped to SLVT"
 
 # FILL
-# Every free site gets a decap or filler cell.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every free site gets a decap or filler cell. The filler placer matches each gap to its neighbours'
+# threshold, so all three flavours are offered.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
 read_extracted eco_after
 report_stage_timing eco
+set report [open $report_dir/drt_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
 set summary [open $report_dir/eco_summary.txt a]
 puts $summary "drc_violations $violations"
+puts $summary "slvt_swaps [dict size $swapped]"
 close $summary
-puts "eco: $violations DRC violations"
 write_db $db_dir/5_4_eco.odb

@@ -21,8 +21,9 @@ gate-level checks. Run 5 has been placed, taken through a balanced clock tree, g
 overflow) and detailed routing, which ended with no violation. With extracted parasitics the routed
 database misses setup at one endpoint by 15.0 ps and meets hold. The ECO stage, the final views, the
 GDS and the full sign-off run are still to come at this commit. Figures name the commit and run that made them (run records are
-in `runs/`). CI (`.ci/run`) passed on commit `7afde0f` in a fresh clone with an empty HOME: 33 checks,
-about 21 minutes; later commits have not been through it yet.
+in `runs/`). CI (`.ci/run`) passed on commit `d4b73a1` in a fresh clone with an empty environment
+and HOME: 34 checks in about 18 minutes. Later commits change only the flow's route and ECO stages,
+the records and the documents, none of which CI runs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
