@@ -48,3 +48,18 @@ wire left to destroy, which points at the incremental global route having replac
 The stage now mends setup by threshold swaps alone. A cell's LVT, RVT and SLVT masters share footprint
 and pins, so ``swapMaster`` leaves every wire valid and nothing is routed again. Hold, met at +2.1 ps,
 is reported and not repaired, since a hold buffer would need the router.
+
+The swap version (``eco.tcl`` at commit ``0b143ba``, 527 s) closed the failing endpoint in one round::
+
+    eco: round 0, 1 failing endpoints, 11 cells swapped to SLVT
+    [INFO DPL-0001] Placed 92702 filler instances.
+    setup_wns_ss_ps 8.3
+    hold_wns_ss_ps 14.7
+    hold_wns_tt_ps 12.2
+    hold_wns_ff_ps 2.1
+    slew_violations 0
+    capacitance_violations 0
+    drc_violations 0
+
+Its first try stopped at the filler placer, which matches each gap to its neighbours' threshold and
+found no RVT filler (``DPL-0050``) when offered LVT fill only; the stage now offers all three flavours.

@@ -138,3 +138,13 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,539 (50.5%)
      - ``06_run5_route.rst``
+   * - 5
+     - ``0b143ba`` ECO on ``2dbeeed``'s route
+     - ECO and fill
+     - +8.3
+     - 0.0
+     - +2.1
+     - 0
+     - 0
+     - 11,539 (50.5%)
+     - ``06_run5_route.rst``

@@ -7,10 +7,11 @@ selects up to eight keypoints per cell row by 5 x 5 non-maximum suppression, sam
 64-channel descriptor for each, and sends five-beat records to the tracking DSP on a second 128-bit
 stream. It is one flat ASAP7 hard macro at 1.0 GHz (SS corner) with nine fakeram7_256x256 SRAMs.
 
-![Placed layout, run 1](doc/images/kpd_placed.png)
+![Routed layout, run 5](doc/images/kpd_routed.png)
 
-The picture is run 1's placed database: five SRAM columns against the north and south edges, the
-three logic channels between them and the stream band at mid-height, under the power grid.
+The picture is run 5's final database (commit `0b143ba`): five SRAM columns against the north and
+south edges, the three logic channels between them and the stream band at mid-height, under the M8
+and M9 straps of the chip grid.
 
 ## Status
 
