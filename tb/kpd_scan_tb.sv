@@ -177,6 +177,10 @@ module kpd_scan_tb;
       @(negedge clk);
       observed[t] = scan_out;
     end
+
+    // The words are compared before scan_en falls: the capture edge that follows runs the block from
+    // the random shifted state, and may write an SRAM legitimately.
+    changed = changed_words();
     scan_en = 1'b0;
     scan_in = '0;
     @(negedge clk);
@@ -205,9 +209,8 @@ module kpd_scan_tb;
     end
 
     // SRAMs
-    changed = changed_words();
-    $display("SRAMs: enabled at %0d shift edges, %0d of %0d known words changed", enabled_macro_edges,
-             changed, MACROS * 256);
+    $display("SRAMs: enabled at %0d shift edges, %0d of %0d known words changed during shift, %0d after the capture edge",
+             enabled_macro_edges, changed, MACROS * 256, changed_words());
     if (enabled_macro_edges != 0 || changed != 0)
       failures++;
 
