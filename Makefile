@@ -104,9 +104,15 @@ $(eval $(call stamp_rule,detail_route,$(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SE
 $(FLOW_DB)/5_3_route.odb: $(FLOW_DB)/5_2_grt.odb $(call stamp,detail_route)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/detail_route.tcl)
 
-$(eval $(call stamp_rule,eco,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
+# The ECO finds its swaps in one session, whose extraction drops the router's patches, and applies them
+# to the routed database in a second.
+$(eval $(call stamp_rule,eco,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_apply.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
 $(FLOW_DB)/5_4_eco.odb: $(FLOW_DB)/5_3_route.odb $(call stamp,eco)
-	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/eco.tcl)
+	mkdir -p $(FLOW_LOG) $(FLOW_BUILD)/report
+	rm -f $(FLOW_BUILD)/report/eco_swaps.txt
+	openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_LOG)/5_4_eco_swaps.log; \
+	test $${PIPESTATUS[0]} -eq 0 && test -e $(FLOW_BUILD)/report/eco_swaps.txt
+	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/eco_apply.tcl)
 
 $(eval $(call stamp_rule,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
 $(FLOW_FINAL)/kpd.odb: $(FLOW_DB)/5_4_eco.odb $(call stamp,final)

@@ -77,43 +77,46 @@ Own checks
 ----------
 
 Each check below is the project's own, covers something that ``signoff`` does not measure, and was
-seen to fail once on a bad input. The figures are from run 2's placed netlist (commit ``68186b7``),
-written from its database, since no final netlist exists yet.
+seen to fail once on a bad input. The figures are from run 5's final views (commit ``0b143ba``).
 
 .. list-table::
    :header-rows: 1
    :widths: 24 30 46
 
    * - Check
-     - Run 2 placed netlist
+     - Run 5 final views
      - Seen failing on
    * - ``scripts/check_constraints.tcl``
-     - pass (run 3's CI placement)
+     - pass (CI placement)
      - an SDC naming a port that does not exist; an SDC without the east output delays (130
        unconstrained endpoints); run 1's placed database, whose repair buffers were not on the
        supplies (34,574 pins); run 3's CI placement, where ``rst_n`` had no input delay
    * - ``scripts/check_floorplan.tcl``
-     - pass
-     - a database with ``s_axis_tdata[0]`` moved to the north edge
+     - fails on utilization, 50.5% against 53 +/- 2% (global-route database)
+     - a database with ``s_axis_tdata[0]`` moved to the north edge; run 5's own utilization
    * - ``make scan-check``
-     - eight chains of 1,570 flops, not inverting; no SRAM enabled at 1,650 shift edges and none of
-       2,304 known words changed
+     - eight chains of 1,666 and 1,667 flops; no SRAM enabled at a shift edge and none of 2,304 known
+       words changed during shift
      - a netlist with one scan enable tied low and one SRAM enable tied high; wrong expected lengths
        and polarities; a chain rewired to skip a flop
    * - ``make xcheck``
      - no unknown ``s_axis_tready``, ``m_axis_tvalid`` or ``m_axis_tlast`` at 398 edges after reset
      - a netlist whose ``m_axis_tvalid`` buffer reads an undriven net
    * - ``make power-check``
-     - 11.31 mW full, 5.78 mW half, 0.06 mW idle (standard cells at TT); idle 0.5% and half 51.1% of
-       full load
+     - 15.20 mW full, 8.26 mW half, 0.57 mW idle (standard cells at TT, extracted); idle 3.8% and
+       half 54.3% of full load
      - the full and half activity files swapped (195.6%)
    * - ``make gating-check``
-     - 12,559 of 12,562 flops (99.98%) behind a gate; ungated: ``u_ingress.input_ready`` and the two
+     - 13,328 of 13,331 flops (99.98%) behind a gate; ungated: ``u_ingress.input_ready`` and the two
        reset synchronizer stages
      - a netlist with every softmax flop on the root clock (85.0%)
    * - ``make slvt-check``
-     - 3 of 68,785 cells (0.00%)
+     - 121 of 74,726 cells (0.16%)
      - a database with every third cell swapped to SLVT (33.3%)
+   * - ``make clock-check``
+     - fails: SRAMs ahead of the registers' mean at FF by 54.2 ps (at least 58); registers 265 to
+       327 ps at FF, SRAMs 232 to 261 ps
+     - run 5's final views, as listed
    * - ``tests/test_model.py``
      - 87 tests pass
      - broken variants of the model, corrupted table entries
@@ -122,11 +125,13 @@ written from its database, since no final netlist exists yet.
      - stand-ins that violate each rule (a beat taken during reset, a wrong ``tlast``, an overwritten
        beat, a late band, a hang, a missing or extra record)
 
-The power figures have no clock tree yet, so the idle figure leaves out the tree's buffers and will
-rise. The simulation for power uses behavioural models for the flops and clock gates, because the
-kit's sequential models ran at about 140 cycles a second on this netlist, and the kit's models for
-every other cell. The scan check compares 64 bits a chain to stay near ten minutes.
+The scan check first failed on run 5's final netlist: 3 known words had changed, though no SRAM was
+enabled at a shift edge. It compared the words after the capture edge that follows the shift, where
+the block runs from the random shifted state and may write an SRAM. It now compares them before
+``scan_en`` falls and prints the count after capture as well (0 during shift, 3 after capture on run
+5). The simulation for power uses behavioural models for the flops and clock gates, because the kit's
+sequential models ran at about 140 cycles a second on this netlist, and the kit's models for every
+other cell. The scan check compares 64 bits a chain to stay near ten minutes.
 
 ``signoff``'s gate-level simulation passed all twelve runs from three random starts and from all ones
-on the synthesized netlist and on run 5's global-route netlist (24 items). The own checks have not yet
-run on a final netlist.
+on the synthesized netlist and on run 5's final netlist.

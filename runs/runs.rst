@@ -148,3 +148,13 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,539 (50.5%)
      - ``06_run5_route.rst``
+   * - 5
+     - ``0b143ba`` final views
+     - sign-off, extracted
+     - +8.3
+     - 0.0
+     - -0.46
+     - 0
+     - 29,983 in signoff, patches lost
+     - 11,539 (50.5%)
+     - ``07_signoff_run5.rst``

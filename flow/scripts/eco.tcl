@@ -56,27 +56,12 @@ if {[llength [$block getInsts]] != $cells_before} {
   error "eco: the cell count changed, so the routing no longer holds"
 }
 puts "eco: [dict size $swapped] cells swapped to SLVT"
-
-# FILL
-# Every free site gets a decap or filler cell. The filler placer matches each gap to its neighbours'
-# threshold, so all three flavours are offered.
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-read_extracted eco_after
 report_stage_timing eco
-set report [open $report_dir/drt_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-set summary [open $report_dir/eco_summary.txt a]
-puts $summary "drc_violations $violations"
-puts $summary "slvt_swaps [dict size $swapped]"
-close $summary
-write_db $db_dir/5_4_eco.odb
+
+# The extractor drops the router's patches from the database it runs on, so this session writes only
+# the swaps and the parasitics. eco_apply.tcl applies the swaps to the routed database and fills it.
+set list [open $report_dir/eco_swaps.txt w]
+dict for {name master} $swapped {
+  puts $list "$name [[[$block findInst $name] getMaster] getName]"
+}
+close $list

@@ -1,0 +1,18 @@
+name,figure,value
+kpd,bench_band_latency_cycles,1533
+kpd,bench_cell_cycles,516
+kpd,bench_dot_width,32
+kpd,cell_area_um2,11538.8
+kpd,cell_mac_slots,16512
+kpd,core_area_um2,47990.4
+kpd,die_area_um2,48945.4
+kpd,excepted_endpoints,4
+kpd,exceptions,3
+kpd,hold_slack_ns,-0.00046
+kpd,max_delays_ns,11
+kpd,period_ns,1
+kpd,power_mw,58.3883
+kpd,setup_slack_ns,0.008323
+kpd,synth_cells,67335
+kpd,timed_endpoints,58841
+kpd,wire_length_um,571093

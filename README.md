@@ -17,59 +17,60 @@ and M9 straps of the chip grid.
 
 **RTL frozen, not signed off.** The RTL is frozen at the RTL of commit `e45c459`, and the floorplan
 takes the outline derived from the first full pass from then on: 239.760 x 199.800 um (47,904 um2),
-which gives 52.9% utilization with that pass's routed cell area of 11,539 um2. The RTL is complete at full size and passes its bench, mutant, coverage and
-gate-level checks. Run 5 has been placed, taken through a balanced clock tree, global routing (no
-overflow) and detailed routing, which ended with no violation. With extracted parasitics the routed
-database misses setup at one endpoint by 15.0 ps and meets hold. The ECO stage, the final views, the
-GDS and the full sign-off run are still to come at this commit. Figures name the commit and run that made them (run records are
-in `runs/`). CI (`.ci/run`) passed on commit `d4b73a1` in a fresh clone with an empty environment
-and HOME: 34 checks in about 18 minutes. Later commits change only the flow's route and ECO stages,
-the records and the documents, none of which CI runs.
+which gives 52.9% utilization with that pass's routed cell area of 11,539 um2.
+
+Run 5, the first full pass, went from synthesis to GDS on the pre-freeze die of 242.352 x 201.960 um,
+and `signoff` ran in full on it (both modes, SS, TT and FF, extracted parasitics). That run's verdict
+was FAIL. Sixteen checks failed only on pending rows left from before the route, which are removed.
+What remains open is in `signoff/pending` and below. Figures name the commit and run that made them
+(run records are in `runs/`, the sign-off run in `runs/07_signoff_run5.rst`). CI (`.ci/run`) passed on
+commit `d4b73a1` in a fresh clone with an empty environment and HOME: 34 checks in about 18 minutes.
+Later commits change only the flow's route and ECO stages, the scan check's bench, the records and the
+documents; of these CI runs none.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS after placement | 1.0 GHz | +18.1 ps worst slack | run 3, `e45c459` |
-| Clock, setup at SS after the clock tree | 1.0 GHz | +0.6 ps worst slack | run 5, `2dbeeed` on run 3's placement |
-| Clock, setup at SS after global route | 1.0 GHz | +5.1 ps worst slack, no negative slack | run 5, `2dbeeed` |
-| Hold at FF after global route | no violation | +8.0 ps | run 5, `2dbeeed` |
-| Clock, setup at SS after detailed route, extracted | 1.0 GHz | -15.0 ps at one endpoint | run 5, `2dbeeed` |
-| Hold at FF after detailed route, extracted | no violation | +2.1 ps | run 5, `2dbeeed` |
-| Router's DRC markers | none | 0 after seven passes | run 5, `2dbeeed` |
-| Register clock skew at global route | (port registers within 30 ps or 5% of the mean) | 80.4 ps at SS, 57.4 ps at FF, all registers | run 5, `2dbeeed` |
-| SRAM clock offset at FF | 58 ps or more (50 ps input hold and 8 ps uncertainty) | 58.3 ps at global route | run 5, `2dbeeed` |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 67,344 | run 3 synthesis, `e45c459` |
-| Dot width | 24 to 48 | 32 | bench, `e45c459` |
+| Clock, setup at SS | 1.0 GHz | +8.3 ps worst slack | signoff, run 5 final views |
+| Hold at TT and FF | no violation | -0.46 ps at FF, one port path (missed) | signoff, run 5 final views |
+| Port registers against the mean clock arrival | 30 ps or 5% of the period | within 40 ps, passes | signoff clocks, run 5 |
+| Register clock skew, insertion | | 86 ps and 516 ps at SS; 62 ps and 300 ps at FF | signoff clocks; `make clock-check`, run 5 |
+| SRAM clock offset at FF | 58 ps or more (50 ps input hold and 8 ps uncertainty) | 54.2 ps (missed) | `make clock-check`, run 5 |
+| Routing and DRC | no marker | router: none; signoff: 29,983 routing and 34,109 DRC markers from lost patches (missed) | run 5 final views |
+| LVS | every pin on its net | no open or short; 16 M2 shapes of the database not in the GDS (missed) | signoff lvs, run 5 |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 67,335 | signoff size, run 3 synthesis |
+| Dot width | 24 to 48 | 32 | bench |
 | Cell interval | at most 688 cycles | 516 cycles | bench workload run, RTL and gate level |
 | Multiplier slots a cell | at most 16,512 | 16,512 | 516 x 32 |
 | Band latency | at most 2,048 cycles | 1,533 cycles | bench workload run, RTL and gate level |
-| Utilization | 53% of the macro-free core | 50.5% at global route (missed) | run 5, `2dbeeed` |
-| SLVT share | at most 28% of cells | 0.00% after placement | run 3, `e45c459`; `make slvt-check` on run 2 |
-| Macro area | at least 25,000 um2 | 25,137 um2 (nine macros) | floorplan |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Idle and half-load power | at most 15% and 60% of full load | 0.5% and 51.1%, before the clock tree | `make power-check` on run 2's placed netlist |
-| Flops behind clock gates | at least 90% (plan 97%) | 99.98% | `make gating-check` on run 2's placed netlist |
-| Scan | eight chains | eight chains of 1,570 flops shift | `make scan-check` on run 2's placed netlist |
+| Utilization | 53% of the macro-free core | 50.5% on run 5's die (missed); 52.9% on the frozen outline | run 5 |
+| SLVT share | at most 28% of cells | 0.16% | `make slvt-check`, run 5 |
+| Macro area | at least 25,000 um2 | 25,137 um2 (nine macros) | signoff goals |
+| Static IR drop | at most 3% per rail, each SRAM at 2 mW | 6.59% VDD, 6.17% VSS, with the SRAMs at 4.8 mW each (missed) | signoff ir, run 5 |
+| Idle and half-load power | at most 15% and 60% of full load | 3.8% and 54.3% (15.20, 8.26 and 0.57 mW) | `make power-check`, run 5 |
+| Flops behind clock gates | at least 90% (plan 97%) | 99.98% | `make gating-check`, run 5 |
+| Scan | eight chains | eight chains of 1,666 and 1,667 flops shift | `make scan-check`, run 5 |
 
 ## Closed and open
 
 Closed:
-- RTL of every unit, one module per file, with two-level clock gating and scan ports.
+- RTL of every unit, one module per file, with two-level clock gating and scan ports; RTL freeze.
 - Reference model, ten generated cases and the self-checking bench with twelve runs.
-- signoff's lock, design, bench, mutants and coverage checks (99.6% of lines and 99.1% of branches;
-  four mutant survivors, each shown output-invisible in the verification notes).
-- signoff's gatesim, equiv, rtl, structure and crossings on run 5's global-route netlist, in a partial
-  run whose configuration named that database in place of the final one.
-- Constraints for the `func` and `shift` modes; floorplan, power grid, scan, placement, clock tree
-  with balancing and scan order by clock leaf, global route with repair, detailed route, ECO and
-  final stages; the floorplan and constraint checks.
+- On run 5's final views, signoff's lock, design, bench, coverage (99.6% of lines, 99.1% of branches),
+  mutants (four survivors, each shown output-invisible), gatesim, size, equiv, rtl, structure,
+  crossings, placement, macros, grid, antenna, power, corners, parasitics, clocks, electrical, sdc,
+  constrained, exceptions and goals.
+- The flow from synthesis to GDS with scan, a balanced clock tree, scan order by clock leaf, repair at
+  global route and a threshold-swap ECO on the routed database.
+- The project's own checks on the final netlist: scan shift, four-state run, power at three loads,
+  gated flop share and SLVT share.
 
 Open (rows in `signoff/pending`, each with its figure):
-- The ECO stage of run 5, GDS, the final netlist and a full sign-off run in both modes.
-- Utilization of run 5 at 50.5%, under the 53% target. The outline derived at RTL freeze gives 52.9%
-  for the same cells, for the next pass.
-- The project's own scripts (scan shift, four-state run, power at three loads, gated flop share, SLVT
-  share, clock arrivals) on a final netlist; all but the clock check pass on run 2's placed netlist.
-- IR drop with the specification's bump feed.
+- Routing and DRC markers from the router's patches, which the first ECO stage's extraction dropped;
+  the ECO is now split so that the written database keeps them.
+- Sixteen M2 shapes of the database missing from the GDS.
+- Hold at FF at one port path (-0.46 ps).
+- IR drop of 6.6% against 3%, with one feed point a bump and the SRAMs at 4.8 mW each.
+- The SRAM clock offset at FF (54.2 ps against 58) and utilization on run 5's die (50.5% against 53%).
 
 ## Using it
 
