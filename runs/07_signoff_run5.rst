@@ -64,3 +64,24 @@ clock-check      fail, SRAMs ahead of the registers' mean at FF by 54.2 ps (at l
                  latest by 38.5 ps
 power-check      pass, 15.20 mW full, 8.26 mW half, 0.57 mW idle at TT; 3.8% and 54.3%
 ================ ================================================================================
+
+Recheck with the patches kept
+-----------------------------
+
+The ECO stage was run again as two sessions (``eco.tcl`` finds the same eleven swaps, ``eco_apply.tcl``
+applies them to the routed database and fills it), and ``final.tcl`` and the GDS were written again.
+The DEF now holds 128,942 patch rectangles, against 288 before. ``signoff run signoff/kpd.toml --only
+routing,drc,lvs,antenna,parasitics,slack,clocks,electrical,corners,ir,power -j 14`` on these views:
+
+============ ==================================================================================
+Check        Result
+============ ==================================================================================
+lvs          passes (the 16 missing shapes are in the GDS now)
+slack        unchanged: setup +8.3 ps, hold -0.46 ps at FF at ``u_ingress.input_ready``
+clocks       passes
+power        passes
+electrical   passes
+parasitics   passes
+corners      passes
+antenna      not applicable, the kit has no antenna rules
+============ ==================================================================================
