@@ -76,7 +76,10 @@ routing,drc,lvs,antenna,parasitics,slack,clocks,electrical,corners,ir,power -j 1
 ============ ==================================================================================
 Check        Result
 ============ ==================================================================================
+routing      passes: no marker, no open, no short
+drc          passes (105 of 525 windows drawn by the check)
 lvs          passes (the 16 missing shapes are in the GDS now)
+ir           unchanged: 6.59% on VDD, 6.17% on VSS
 slack        unchanged: setup +8.3 ps, hold -0.46 ps at FF at ``u_ingress.input_ready``
 clocks       passes
 power        passes
@@ -85,3 +88,7 @@ parasitics   passes
 corners      passes
 antenna      not applicable, the kit has no antenna rules
 ============ ==================================================================================
+
+That run's verdict, FAIL, came from the pending rows of routing, drc and lvs, which those checks now
+pass; the rows are removed. The open items are hold at one port path, IR drop, and the own checks'
+SRAM clock offset and utilization.

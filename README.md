@@ -21,8 +21,10 @@ which gives 52.9% utilization with that pass's routed cell area of 11,539 um2.
 
 Run 5, the first full pass, went from synthesis to GDS on the pre-freeze die of 242.352 x 201.960 um,
 and `signoff` ran in full on it (both modes, SS, TT and FF, extracted parasitics). That run's verdict
-was FAIL. Sixteen checks failed only on pending rows left from before the route, which are removed.
-What remains open is in `signoff/pending` and below. Figures name the commit and run that made them
+was FAIL. Sixteen checks failed only on pending rows left from before the route, which are removed,
+and the routing, DRC and LVS misses came from patches that the ECO stage had dropped. After the fix a
+recheck of the layout and timing checks passes routing, drc and lvs. What remains open is in
+`signoff/pending` and below. Figures name the commit and run that made them
 (run records are in `runs/`, the sign-off run in `runs/07_signoff_run5.rst`). CI (`.ci/run`) passed on
 commit `d4b73a1` in a fresh clone with an empty environment and HOME: 34 checks in about 18 minutes.
 Later commits change only the flow's route and ECO stages, the scan check's bench, the records and the
@@ -35,7 +37,7 @@ documents; of these CI runs none.
 | Port registers against the mean clock arrival | 30 ps or 5% of the period | within 40 ps, passes | signoff clocks, run 5 |
 | Register clock skew, insertion | | 86 ps and 516 ps at SS; 62 ps and 300 ps at FF | signoff clocks; `make clock-check`, run 5 |
 | SRAM clock offset at FF | 58 ps or more (50 ps input hold and 8 ps uncertainty) | 54.2 ps (missed) | `make clock-check`, run 5 |
-| Routing and DRC | no marker | router: none; signoff: 29,983 routing and 34,109 DRC markers from lost patches (missed) | run 5 final views |
+| Routing and DRC | no marker | none on the views with the patches kept (the first views lost them: 29,983 and 34,109 markers) | signoff routing and drc, run 5 recheck |
 | LVS | every pin on its net | passes on the views with the patches kept | signoff lvs, run 5 recheck |
 | Cells after synthesis | about 50,000 (ceiling 100,000) | 67,335 | signoff size, run 3 synthesis |
 | Dot width | 24 to 48 | 32 | bench |
@@ -57,20 +59,20 @@ Closed:
 - Reference model, ten generated cases and the self-checking bench with twelve runs.
 - On run 5's final views, signoff's lock, design, bench, coverage (99.6% of lines, 99.1% of branches),
   mutants (four survivors, each shown output-invisible), gatesim, size, equiv, rtl, structure,
-  crossings, placement, macros, grid, antenna, power, corners, parasitics, clocks, electrical, sdc,
-  constrained, exceptions and goals.
+  crossings, placement, macros, grid, power, corners, parasitics, clocks, electrical, sdc,
+  constrained, exceptions and goals, and routing, drc and lvs on the views rewritten with the
+  router's patches kept (antenna is not applicable: the kit has no antenna rules).
 - The flow from synthesis to GDS with scan, a balanced clock tree, scan order by clock leaf, repair at
   global route and a threshold-swap ECO on the routed database.
 - The project's own checks on the final netlist: scan shift, four-state run, power at three loads,
   gated flop share and SLVT share.
 
-Open (rows in `signoff/pending`, each with its figure):
-- Routing and DRC markers from the router's patches, which the first ECO stage's extraction dropped.
-  The ECO is now split so that the written database keeps them, and the recheck on those views
-  (`runs/07_signoff_run5.rst`) gives the state.
+Open (the first two are rows in `signoff/pending`, the last two are the project's own checks):
 - Hold at FF at one port path (-0.46 ps).
 - IR drop of 6.6% against 3%, with one feed point a bump and the SRAMs at 4.8 mW each.
-- The SRAM clock offset at FF (54.2 ps against 58) and utilization on run 5's die (50.5% against 53%).
+- The SRAM clock offset at FF, 54.2 ps against 58 (`make clock-check`).
+- Utilization on run 5's die, 50.5% against 53% (`scripts/check_floorplan.tcl`); the frozen outline
+  gives 52.9% for the same cells.
 
 ## Using it
 
