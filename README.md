@@ -27,7 +27,7 @@ recheck of the layout and timing checks passes routing, drc and lvs. What remain
 `signoff/pending` and below. Figures name the commit and run that made them
 (run records are in `runs/`, the sign-off run in `runs/07_signoff_run5.rst`). CI (`.ci/run`) passed on
 commit `d4b73a1` in a fresh clone with an empty environment and HOME: 34 checks in about 18 minutes.
-Later commits change only the flow's route and ECO stages, the scan check's bench, the records and the
+Later commits change only the flow's route and ECO stages (their scripts and make rules), the scan check's bench, the records and the
 documents; of these CI runs none.
 
 | Target | Specification | Measured | Source |
