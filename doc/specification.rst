@@ -258,9 +258,19 @@ Power grid
 ----------
 
 M1 and M2 carry the rails. M5 and M6 straps run over the cells, M5 also over the macros' M4 pins,
-and M7 straps join them to the chip grid's M8 and M9 straps. Signals stay on M2 to M7. For IR drop
-each rail is fed at bump sites on M9, a VDD and a VSS bump every 50 um in a staggered array, with
-each macro taken at 2 mW. The limit is 3% per rail.
+and M7 straps join them to the chip grid's M8 and M9 straps. Signals stay on M2 to M7. The limit
+for static IR drop is 3% per rail, with each macro at 2 mW or more when active. The SRAM's Liberty
+view gives about 2.8 mW at 1 GHz (1.345 pJ a clock edge and 129 uW of leakage), and sign-off takes
+each SRAM at that power.
+
+We assume this of the chip grid:
+
+- M8 and M9 straps 1.6 um wide, one of each rail every 50 um, VSS at 13.58 um and VDD at 38.58 um
+  from the block's origin in both directions.
+- Bumps of each rail on a 50 um pitch, the VDD array staggered 25 um from the VSS one in both
+  directions, each bump on the crossing of its rail's M8 and M9 straps.
+- A bump pad 16 um square, which fits the 35 um between neighbouring bumps of the two rails. For IR
+  drop the pad feeds the M9 strap at points 2 um apart along the 16 um under it.
 
 Timing
 ------
