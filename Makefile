@@ -34,7 +34,7 @@ $(STAMPS)/$(1).sha1: FORCE
 endef
 .PHONY: FORCE
 
-.PHONY: synth floorplan pdn place cts route eco final flow-report flow-check flow-ci
+.PHONY: synth floorplan pdn place cts route eco hold-eco final flow-report flow-check flow-ci
 
 synth: $(FLOW_NETLIST)
 
@@ -90,6 +90,7 @@ FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 cts: $(FLOW_DB)/5_1_cts.odb
 route: $(FLOW_DB)/5_3_route.odb
 eco: $(FLOW_DB)/5_4_eco.odb
+hold-eco: $(FLOW_DB)/5_5_hold.odb
 final: $(FLOW_FINAL)/kpd.gds
 
 $(eval $(call stamp_rule,cts,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/scan_restitch.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
@@ -114,8 +115,14 @@ $(FLOW_DB)/5_4_eco.odb: $(FLOW_DB)/5_3_route.odb $(call stamp,eco)
 	test $${PIPESTATUS[0]} -eq 0 && test -e $(FLOW_BUILD)/report/eco_swaps.txt
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/eco_apply.tcl)
 
+# Hold buffers on the routed database, with only the nets they touch routed again. With no endpoint under
+# the margin the database passes through unchanged.
+$(eval $(call stamp_rule,hold_eco,$(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
+$(FLOW_DB)/5_5_hold.odb: $(FLOW_DB)/5_4_eco.odb $(call stamp,hold_eco)
+	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/eco_hold.tcl)
+
 $(eval $(call stamp_rule,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
-$(FLOW_FINAL)/kpd.odb: $(FLOW_DB)/5_4_eco.odb $(call stamp,final)
+$(FLOW_FINAL)/kpd.odb: $(FLOW_DB)/5_5_hold.odb $(call stamp,final)
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/final.tcl)
 
 # The outline at 53% from the final cell area, which fixes the floorplan from RTL freeze on

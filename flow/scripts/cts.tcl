@@ -45,8 +45,9 @@ report_clock_arrivals cts_balanced
 # SRAM OFFSET
 # An SRAM input needs 50 ps of hold. The SRAMs' clock is set that far ahead of the registers' mean at ff,
 # plus the hold uncertainty, so that their inputs need no hold buffers. The offset grows at the slower
-# corners, where it gives the 218 ps read more of the cycle.
-set sram_offset 60e-12
+# corners, where it gives the 218 ps read more of the cycle. Run 5 lost 6 ps of it to routing and read
+# 54 ps on its final views, so the target carries 12 ps for that.
+set sram_offset 70e-12
 set chain_buffer BUFx8_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set stage_length 40.0
@@ -167,7 +168,7 @@ repair_design
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 0 -repair_tns 100
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 14
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,5 @@
 source flow/scripts/setup.tcl
-read_db $db_dir/5_4_eco.odb
+read_db $db_dir/5_5_hold.odb
 source flow/scripts/rc.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file

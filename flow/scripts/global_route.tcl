@@ -31,14 +31,15 @@ if {$antenna_nets > 0} {
 # TIMING REPAIR
 # Global-route parasitics see the long nets that placement estimates miss. Setup is repaired with SLVT
 # allowed and hold with LVT and RVT buffers, each followed by legalization and an incremental route of
-# the nets that changed.
+# the nets that changed. Run 5 lost 6 ps of hold from here to its final views, and sign-off read 2.6 ps
+# less than the flow there, so the hold margin covers both.
 estimate_parasitics -global_routing
 report_stage_timing grt_before_repair
 global_route -start_incremental
 unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt

@@ -1,0 +1,132 @@
+source flow/scripts/setup.tcl
+read_db $db_dir/5_4_eco.odb
+source flow/scripts/rc.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source flow/scripts/clock_report.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# HOLD ECO ON THE ROUTED DATABASE
+# A buffer goes in front of each endpoint that misses hold by less than the margin, and only the nets it
+# touches are routed again. The session runs no extraction, which would drop the router's patches, and
+# reads the parasitics that the swap session extracted from the same wires.
+set hold_margin 5e-12
+if {[info exists ::env(KPD_HOLD_ECO_MARGIN_PS)]} {
+  set hold_margin [expr {$::env(KPD_HOLD_ECO_MARGIN_PS) * 1e-12}]
+}
+set hold_buffer BUFx2_ASAP7_75t_R
+set max_buffers 400
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $report_dir/eco_before.spef
+}
+report_stage_timing hold_eco_before
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ENDPOINTS
+# Data pins of registers and SRAMs, and output ports, whose worst hold slack over the corners lies under
+# the margin. Clock pins and the clock network are left alone.
+proc hold_endpoints {margin} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack] {
+    set pin [$path endpoint]
+    if {[$pin is_top_level_port]} continue
+    lappend pins [get_full_name $pin]
+  }
+  return [lsort -unique $pins]
+}
+
+set endpoints [hold_endpoints $hold_margin]
+puts "hold_eco: [llength $endpoints] endpoints under a hold margin of [expr {$hold_margin * 1e12}] ps"
+if {[llength $endpoints] > $max_buffers} {
+  error "hold_eco: [llength $endpoints] endpoints need buffers, more than the $max_buffers that an ECO should carry"
+}
+
+# BUFFERS
+# The placer may move only the new buffers, so the other cells are locked around it.
+set touched_nets {}
+set new_insts {}
+if {[llength $endpoints]} {
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  set count 0
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    lappend touched_nets [$db_net getName]
+    insert_buffer -load_pins $pin -buffer_cell $hold_buffer \
+      -buffer_name hold_eco_buffer_$count -net_name hold_eco_net_$count
+    lappend new_insts hold_eco_buffer_$count
+    incr count
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # The old wire of each split net still reaches the endpoint, so it is destroyed and routed again.
+  set destroyed 0
+  foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  global_route -end_incremental
+  global_connect
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "hold_eco: $count buffers, [llength [lsort -unique $touched_nets]] split nets, $destroyed wires destroyed, $unrouted nets to route"
+  if {$unrouted > 3 * $count + 10} {
+    error "hold_eco: $unrouted nets lost their wires, so the router would lay the block again"
+  }
+
+  # ROUTE
+  detailed_route \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer \
+    -output_drc $report_dir/hold_eco_drc.rpt \
+    -verbose 1
+  set report [open $report_dir/hold_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  puts "hold_eco: $violations violations after routing"
+
+  # FILL
+  set fill_cells {}
+  foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+}
+
+set summary [open $report_dir/hold_eco_summary.txt w]
+puts $summary "hold_margin_ps [expr {$hold_margin * 1e12}]"
+puts $summary "endpoints [llength $endpoints]"
+puts $summary "buffers [llength $new_insts]"
+close $summary
+write_db $db_dir/5_5_hold.odb
