@@ -310,3 +310,95 @@ clock-check:
 	CHECK_DB=$(OWN_DB) CHECK_SPEF=$(OWN_SPEF) CHECK_REPORT_DIR=$(OWN_BUILD)/clock \
 	  openroad -no_init -exit -threads 4 scripts/clock_check.tcl 2>&1 | tee $(OWN_BUILD)/clock/clock.log; \
 	test $${PIPESTATUS[0]} -eq 0 && grep -q '^CLOCK PASS' $(OWN_BUILD)/clock/clock.log
+
+# BAND LATENCY
+# The bench prints its event lines with +events, and scripts/band_latency.py times every band from them.
+# Icarus cannot read the RTL (unpacked array parameters in kpd_select), so the RTL bench is built with
+# Verilator as the sign-off builds it. The stall case holds the east port for over a cell row, so its
+# latency is reported but not judged.
+LATENCY_DIR := $(OWN_BUILD)/latency
+LATENCY_JOBS ?= 2
+LATENCY_RUNS := workload gaps1 gaps2 settings halfload stall
+LATENCY_ARGS_workload := +test=workload
+LATENCY_ARGS_gaps1 := +test=gaps +seed=1 +stall_percent=0
+LATENCY_ARGS_gaps2 := +test=gaps +seed=2 +stall_percent=0
+LATENCY_ARGS_settings := +test=settings
+LATENCY_ARGS_halfload := +test=halfload
+LATENCY_ARGS_stall := +test=stall +stall_cycles=46000 +stall_band=1
+LATENCY_VERILATOR := verilator --binary --timing -j $(LATENCY_JOBS) -O3 -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module kpd_tb -o Vkpd_tb
+
+.PHONY: latency-check latency-check-netlist latency-check-bad
+
+# One report per run, then a line each
+LATENCY_REPORTS = status=0; \
+	for run in $(LATENCY_RUNS); do \
+	  python3 -B scripts/band_latency.py $(1)/$$run.events > $(1)/$$run.txt; result=$$?; \
+	  grep '^BAND LATENCY' $(1)/$$run.txt | sed "s/^/$$run: /"; \
+	  test $$result -eq 0 || status=1; \
+	done; \
+	exit $$status
+
+# A bench that fails or crashes leaves an event log without its end line, which the script rejects.
+define latency_runs
+$(1)/%.events: $(2) FORCE
+	/usr/bin/time -f '$$*: %e s' $(2) $$(LATENCY_ARGS_$$*) +events +period_ns=1.0 > $(1)/$$*.log 2>&1; \
+	grep '^EVENT ' $(1)/$$*.log > $$@; true
+endef
+
+# RTL
+LATENCY_RTL := $(LATENCY_DIR)/rtl
+LATENCY_RTL_BENCH := $(LATENCY_RTL)/obj/Vkpd_tb
+
+$(LATENCY_RTL_BENCH): $(RTL_FILES) $(OWN_SRAM_MODEL) tb/models/ICGx1_ASAP7_75t_R.v tb/kpd_tb.sv
+	@mkdir -p $(LATENCY_RTL)
+	$(LATENCY_VERILATOR) -Mdir $(@D) $^ > $(LATENCY_RTL)/verilator.log 2>&1 || (tail -20 $(LATENCY_RTL)/verilator.log; false)
+
+$(eval $(call latency_runs,$(LATENCY_RTL),$(LATENCY_RTL_BENCH)))
+
+latency-check: $(LATENCY_RUNS:%=$(LATENCY_RTL)/%.events)
+	@$(call LATENCY_REPORTS,$(LATENCY_RTL))
+
+# NETLIST
+# Flops and clock gates take the fast behavioural models of the power check. The netlist copy is
+# rewritten only when its content changes, so that the bench is not built again for nothing.
+LATENCY_GATES := $(LATENCY_DIR)/netlist
+LATENCY_GATE_NETLIST := $(LATENCY_GATES)/kpd_sim.v
+LATENCY_GATE_BENCH := $(LATENCY_GATES)/obj/Vkpd_tb
+
+$(LATENCY_GATE_NETLIST): $(OWN_NETLIST) FORCE
+	@mkdir -p $(LATENCY_GATES)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(OWN_NETLIST) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	echo '$(abspath $(OWN_NETLIST))' > $(LATENCY_GATES)/netlist.path
+
+$(LATENCY_GATE_BENCH): rtl/kpd_pkg.sv tb/kpd_tb.sv $(LATENCY_GATE_NETLIST) $(OWN_FAST_MODELS)
+	$(LATENCY_VERILATOR) -Mdir $(@D) $^ > $(LATENCY_GATES)/verilator.log 2>&1 || (tail -20 $(LATENCY_GATES)/verilator.log; false)
+
+$(eval $(call latency_runs,$(LATENCY_GATES),$(LATENCY_GATE_BENCH)))
+
+latency-check-netlist: $(LATENCY_RUNS:%=$(LATENCY_GATES)/%.events)
+	@echo "netlist: $$(cat $(LATENCY_GATES)/netlist.path)"
+	@$(call LATENCY_REPORTS,$(LATENCY_GATES))
+
+# BAD INPUTS
+# The committed logs and a few spoilt copies of the good one must each fail the check.
+LATENCY_BAD := $(LATENCY_DIR)/bad
+
+latency-check-bad:
+	@mkdir -p $(LATENCY_BAD)
+	rm -f $(LATENCY_BAD)/absent.events
+	python3 -B scripts/band_latency.py tests/cases/latency/good.events > $(LATENCY_BAD)/good.txt || (cat $(LATENCY_BAD)/good.txt; false)
+	@tail -1 $(LATENCY_BAD)/good.txt
+	head -n -1 tests/cases/latency/good.events > $(LATENCY_BAD)/truncated.events
+	: > $(LATENCY_BAD)/empty.events
+	sed '100s/.*/EVENT west 1x2 0 0 0 beat/' tests/cases/latency/good.events > $(LATENCY_BAD)/unparsed.events
+	@status=0; \
+	for log in tests/cases/latency/late.events tests/cases/latency/missing.events $(LATENCY_BAD)/truncated.events \
+	    $(LATENCY_BAD)/empty.events $(LATENCY_BAD)/unparsed.events $(LATENCY_BAD)/absent.events; do \
+	  echo "$$log:"; \
+	  if python3 -B scripts/band_latency.py $$log | grep '^BAND LATENCY'; test $${PIPESTATUS[0]} -eq 0; then \
+	    echo "  passed, but must fail"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

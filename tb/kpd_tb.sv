@@ -131,6 +131,20 @@ module kpd_tb;
   int           cell_boundary_max;
   int           cell_boundary_count;
 
+  // EVENT LOG STATE
+  logic         events;
+  logic         event_stall_seen;
+  int           event_segment;
+  int           event_frames;
+  int           event_frame;
+  logic         event_open;
+  int           event_cells;
+  int           event_cell_beats;
+  int           event_width;
+  int           event_height;
+  int           event_next_width;
+  int           event_next_height;
+
   // FIELDS
   function automatic int stimulus_gap(input logic [159:0] line);
     return {16'h0000, line[159:144]};
@@ -168,6 +182,8 @@ module kpd_tb;
   endtask
 
   task automatic finish_run();
+    if (events)
+      $display("EVENT end %0d %0d %0d %0d", edge_number, egress_stalled_ever, errors, stopped);
     $display("SUMMARY test=%s seed=%0d beats_in=%0d records_out=%0d points=%0d trailers=%0d bands=%0d resets=%0d cut_beats=%0d first_beat_checks=%0d edges=%0d",
              test_name, seed, beats_in, records_out, points_out, trailers_out, bands_out, reset_count,
              cut_beats, first_beat_checks, edge_number);
@@ -309,6 +325,7 @@ module kpd_tb;
 
   // OPTIONS
   task automatic read_options();
+    events = $test$plusargs("events");
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
       report_error("no +test=<case> given");
@@ -368,6 +385,8 @@ module kpd_tb;
     reset_pending = 1'b0;
     reset_count = reset_count + 1;
     reset_a0 = edge_number;
+    if (events)
+      $display("EVENT reset %0d %0d", edge_number, reset_count);
     reset_b0 = edge_number + (seed != 0 ? reset_hold + next_random() % 8 : reset_hold);
     first_after_reset = 1'b1;
     offer_edge = NONE;
@@ -443,6 +462,96 @@ module kpd_tb;
     end
   endtask
 
+  // EVENT LOG
+  // The bench must not write files, so the lines go to the transcript and are picked out by their
+  // first word. A segment is the stretch after a reset, numbered by the reset count, and frames are
+  // numbered from 0 in each, as in the records.
+  task automatic log_expected_bands();
+    logic [191:0] line;
+
+    for (int k = 0; k < expect_resets; k++) begin
+      for (int i = reset_line[k]; i < reset_line[k + 1]; i++) begin
+        line = expected[i];
+        if (expect_reference(line) != 32'hFFFFFFFF)
+          $display("EVENT expect %0d %0d %0d", k, line[63:48], line[47:35]);
+      end
+    end
+  endtask
+
+  task automatic log_west_beat(input logic [159:0] line);
+    int    row;
+    string place;
+
+    if (event_segment != reset_count) begin
+      event_segment = reset_count;
+      event_frames = 0;
+      event_open = 1'b0;
+      event_next_width = 80;
+      event_next_height = 60;
+    end
+
+    // configuration, frame size taken at the header
+    if (line[137]) begin
+      if (line[138] && line[7:0] == 8'h01 && line[15:8] >= 2 && line[15:8] <= 80
+          && line[23:16] >= 2 && line[23:16] <= 60) begin
+        event_next_width = line[15:8];
+        event_next_height = line[23:16];
+      end
+      $display("EVENT west %0d %0d - - config", edge_number, reset_count);
+      return;
+    end
+
+    // frame start
+    if (line[138]) begin
+      event_frame = event_frames;
+      event_frames = event_frames + 1;
+      event_open = 1'b1;
+      event_cells = 0;
+      event_cell_beats = 0;
+      event_width = event_next_width;
+      event_height = event_next_height;
+    end
+
+    // beats outside a frame, and the ninth beat of a cell, which closes its frame
+    if (!event_open || event_cell_beats == 8) begin
+      event_open = 1'b0;
+      $display("EVENT west %0d %0d - - dropped", edge_number, reset_count);
+      return;
+    end
+
+    // cell rows
+    row = event_cells / event_width;
+    place = "beat";
+    event_cell_beats = event_cell_beats + 1;
+    if (line[136] && event_cell_beats < 8) begin
+      event_open = 1'b0;
+    end else if (line[136]) begin
+      event_cells = event_cells + 1;
+      event_cell_beats = 0;
+      if (event_cells == event_width * event_height) begin
+        place = "frame";
+        event_open = 1'b0;
+      end else if (event_cells % event_width == 0) begin
+        place = "row";
+      end
+    end
+    $display("EVENT west %0d %0d %0d %0d %s", edge_number, reset_count, event_frame, row, place);
+  endtask
+
+  task automatic log_east_record();
+    string kind;
+
+    if (m_axis_tdata[7:0] == 8'h01)
+      kind = $sformatf("%0d", m_axis_tdata[47:35]);
+    else if (m_axis_tdata[7:0] == 8'h02 && m_axis_tdata[13])
+      kind = "reset";
+    else if (m_axis_tdata[7:0] == 8'h02)
+      kind = "trailer";
+    else
+      kind = "other";
+    $display("EVENT east %0d %0d %0d %s", edge_number, reset_count, m_axis_tdata[63:48], kind);
+  endtask
+
   // WEST TRANSFER
   task automatic take_west_beat();
     logic [159:0] line;
@@ -453,6 +562,8 @@ module kpd_tb;
     line = stimulus[stimulus_index];
     accept_edge[stimulus_index] = edge_number;
     beats_in = beats_in + 1;
+    if (events)
+      log_west_beat(line);
 
     if (first_after_reset && offer_edge != NONE && offer_edge <= reset_b0)
       first_beat_checks = first_beat_checks + 1;
@@ -509,6 +620,8 @@ module kpd_tb;
     if (m_axis_tlast !== (record_beat == 4))
       report_error($sformatf("tlast is %b on beat %0d of a record", m_axis_tlast, record_beat));
     if (record_beat == 0) begin
+      if (events)
+        log_east_record();
       if (m_axis_tdata[7:0] == 8'h01)
         points_out = points_out + 1;
       else if (m_axis_tdata[7:0] == 8'h02)
@@ -627,6 +740,11 @@ module kpd_tb;
       finish_run();
     end
 
+    if (events && egress_stalled_ever && !event_stall_seen) begin
+      $display("EVENT stall %0d", edge_number);
+      event_stall_seen = 1'b1;
+    end
+
     if (west_transfer)
       take_west_beat();
     if (east_transfer)
@@ -718,12 +836,27 @@ module kpd_tb;
     cell_boundary_max = 0;
     cell_boundary_count = 0;
     reset_b0 = reset_hold;
+    event_stall_seen = 1'b0;
+    event_segment = 0;
+    event_frames = 0;
+    event_frame = NONE;
+    event_open = 1'b0;
+    event_cells = 0;
+    event_cell_beats = 0;
+    event_width = 80;
+    event_height = 60;
+    event_next_width = 80;
+    event_next_height = 60;
     load_next_beat();
     timeout_edges = 1000000 + 128 * stimulus_count + stimulus_gap_total + long_stall_cycles
                     + stimulus_count * (gap_percent > 0 ? gap_max : 0) + 64 * stimulus_resets;
     void'($value$plusargs("timeout_edges=%d", timeout_edges));
     $display("RUN test=%s seed=%0d beats=%0d expected_beats=%0d resets=%0d period_ns=%0.3f",
              test_name, seed, stimulus_count, expect_count, stimulus_resets, period_ns);
+    if (events) begin
+      $display("EVENT run %s %0d", test_name, seed);
+      log_expected_bands();
+    end
 
     while (!finished) begin
       drive();
