@@ -230,7 +230,11 @@ macros too and reads about 80%, so the floorplan check reports this definition.
 The outline is a 1.2:1 rectangle, long side west to east. With a standard-cell area ``A`` and nine
 macros of 33.25 x 84 um (25,137 um2), the core is ``A / 0.53 + 25,137`` um2, and the die adds a margin
 of four rows on each side. The macros stand upright in five columns against the north and south
-edges, with their M4 pins facing the logic that they serve.
+edges, with their M4 pins facing the logic that they serve. A macro's clock, address and control
+pins lie at one end of its pin edge, and both rows turn that end to the stream band between them,
+where the clock gates and the control logic sit, so the north row is mirrored top to bottom. Upright
+north macros put their clock pins 84 um from the band, and the first tree of run 6 reached the north
+score SRAM 33 ps after its target through five buffers.
 
 The RTL is frozen at the RTL of commit ``e45c459``, which the first full pass (run 5) took to a routed
 database. From the freeze the outline is fixed at 239.760 x 199.800 um (47,904 um2), derived from that

@@ -45,9 +45,10 @@ report_clock_arrivals cts_balanced
 # SRAM OFFSET
 # An SRAM input needs 50 ps of hold. The SRAMs' clock is set that far ahead of the registers' mean at ff,
 # plus the hold uncertainty, so that their inputs need no hold buffers. The offset grows at the slower
-# corners, where it gives the 218 ps read more of the cycle. Run 5 lost 6 ps of it to routing and read
-# 54 ps on its final views, so the target carries 12 ps for that.
-set sram_offset 70e-12
+# corners, where it gives the 218 ps read more of the cycle. Run 5 lost 6 ps of it to routing, and run 6
+# lost another 6 ps to the repair below, so the target carries 22 ps for both. Setup into the SRAM inputs
+# had 50 ps to spare at SS with a 70 ps target.
+set sram_offset 80e-12
 set chain_buffer BUFx8_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set stage_length 40.0

@@ -159,7 +159,10 @@ foreach region {head score post} {
 
 # MACROS
 # Columns west to east, north row flush with the top of the core and south row with its bottom. Pins face
-# their channel: R0 has them on the west edge, MY on the east.
+# their channel: R0 and MX have them on the west edge, MY and R180 on the east. The clock and control pins
+# lie at the top of the R0 view, so the north row is mirrored top to bottom to bring them to the stream
+# band, where the clock gates and the control logic sit. Upright, the north score SRAM's clock pin lay
+# 84 um from the band and arrived 33 ps after its target through a chain of five buffers (run 6, first tree).
 set core_left $margin
 set core_bottom $margin
 set core_top [expr {$margin + $core_height}]
@@ -170,18 +173,19 @@ set column_x [list \
   [expr {$core_left + 3 * $macro_width + [dict get $channel_width head] + [dict get $channel_width score]}] \
   [expr {$core_left + $core_width - $macro_width}]]
 set macro_plan {
-  u_head_array.u_weight_sram_0. 0 north MY
+  u_head_array.u_weight_sram_0. 0 north R180
   u_head_array.u_weight_sram_1. 0 south MY
-  u_head_array.u_weight_sram_2. 1 north R0
-  u_select.u_score_sram_0.      2 north R0
+  u_head_array.u_weight_sram_2. 1 north MX
+  u_select.u_score_sram_0.      2 north MX
   u_select.u_score_sram_1.      2 south R0
-  u_descriptor.u_desc_sram_0.   3 north MY
+  u_descriptor.u_desc_sram_0.   3 north R180
   u_descriptor.u_desc_sram_1.   3 south MY
-  u_descriptor.u_desc_sram_2.   4 north R0
+  u_descriptor.u_desc_sram_2.   4 north MX
   u_descriptor.u_desc_sram_3.   4 south R0
 }
 # The SRAM pins sit on 0.144 um steps from the macro's origin, so its y stays on the 0.048 um grid of the
-# M4 tracks.
+# M4 tracks. Mirrored top to bottom, the pins count from the macro's top edge, 84 um up, which puts them
+# half a track off that grid, so a mirrored macro's y is moved by half a track.
 set track_step 0.048
 foreach {prefix column row orientation} $macro_plan {
   set matches {}
@@ -195,10 +199,11 @@ foreach {prefix column row orientation} $macro_plan {
   }
   set inst [lindex $matches 0]
   set x [lindex $column_x $column]
+  set track_offset [expr {$orientation in {MX R180} ? $track_step / 2 : 0.0}]
   if {$row eq "north"} {
-    set y [expr {floor(($core_top - $macro_height) / $track_step) * $track_step}]
+    set y [expr {floor(($core_top - $macro_height - $track_offset) / $track_step) * $track_step + $track_offset}]
   } else {
-    set y [expr {ceil($core_bottom / $track_step) * $track_step}]
+    set y [expr {ceil(($core_bottom - $track_offset) / $track_step) * $track_step + $track_offset}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
