@@ -7,8 +7,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # The database is written whatever the router leaves, and the ECO stage reports its markers. A marker
 # report after every pass shows where they gather.
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $report_dir/drt_drc.rpt \
   -drc_report_iter_step 1 \
   -verbose 1

@@ -103,8 +103,6 @@ if {[llength $endpoints]} {
 
   # ROUTE
   detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -output_drc $report_dir/hold_eco_drc.rpt \
     -verbose 1
   set report [open $report_dir/hold_eco_drc.rpt]
