@@ -402,3 +402,76 @@ latency-check-bad:
 	  fi; \
 	done; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# The views come from the final database and its extraction unless VIEWS_DB and VIEWS_SPEF name others.
+# With VIEWS_SPEF empty, as for a placed database, the timing views estimate the wires from the
+# placement and no SPEF is handed off. With VIEWS_GDS empty the GDS is left out.
+VIEWS_DB ?= $(FLOW_FINAL)/kpd.odb
+VIEWS_SPEF ?= $(FLOW_FINAL)/kpd.spef
+VIEWS_GDS ?= $(FLOW_FINAL)/kpd.gds
+VIEWS_BUILD ?= build/views
+VIEWS_WORK := $(VIEWS_BUILD)/work
+VIEWS_CORNERS := ss tt ff
+VIEWS_MODES := func shift
+VIEWS_MODEL_SDC := $(VIEWS_WORK)/kpd_model.sdc
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/kpd_$(corner).lib)
+VIEWS_FILES := $(VIEWS_BUILD)/kpd.lef $(VIEWS_BUILD)/kpd.v $(VIEWS_BUILD)/kpd_physical.v \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/kpd_$(mode).sdc) $(VIEWS_LIBERTY) \
+  $(if $(VIEWS_SPEF),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/kpd_$(corner).spef)) \
+  $(if $(VIEWS_GDS),$(VIEWS_BUILD)/kpd.gds)
+
+# $(1) script, $(2) log name, $(3) further environment
+VIEWS_SESSION = mkdir -p $(VIEWS_WORK) && \
+	$(3) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_BUILD) \
+	openroad -no_init -exit -threads $(FLOW_THREADS) $(1) 2>&1 | tee $(VIEWS_WORK)/$(2).log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: views liberty-check
+
+views: $(VIEWS_FILES)
+
+# final.tcl writes the extraction beside the database.
+$(FLOW_FINAL)/kpd.spef: $(FLOW_FINAL)/kpd.odb
+
+$(VIEWS_BUILD)/kpd.lef $(VIEWS_BUILD)/kpd.v $(VIEWS_BUILD)/kpd_physical.v &: $(VIEWS_DB) $(FLOW_SCRIPTS)/views_abstract.tcl $(FLOW_SCRIPTS)/settings.tcl
+	$(call VIEWS_SESSION,$(FLOW_SCRIPTS)/views_abstract.tcl,abstract)
+
+$(VIEWS_BUILD)/kpd_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) $(FLOW_SCRIPTS)/views_sdc.tcl $(FLOW_SETUP)
+	$(call VIEWS_SESSION,$(FLOW_SCRIPTS)/views_sdc.tcl,sdc_$*,VIEWS_MODE=$*)
+
+# write_timing_model counts a port's driving cell into every arc through it and a port's load into the
+# output arcs, on top of their load tables, so the models read the constraints without either.
+$(VIEWS_MODEL_SDC): flow/constraints/kpd.sdc
+	mkdir -p $(@D)
+	sed -E '/^\s*set_(driving_cell|load)\s/d' flow/constraints/kpd.sdc > $@
+	! grep -nE 'set_(driving_cell|load)\b' $@
+
+$(VIEWS_BUILD)/kpd_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_MODEL_SDC) $(FLOW_SCRIPTS)/views_liberty.tcl $(FLOW_SETUP)
+	$(call VIEWS_SESSION,$(FLOW_SCRIPTS)/views_liberty.tcl,liberty_$*,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_MODEL_SDC))
+
+# The kit has one set of extraction rules, so every corner gets the same parasitics.
+$(VIEWS_BUILD)/kpd_%.spef: $(VIEWS_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_BUILD)/kpd.gds: $(VIEWS_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Each corner's model against the block's flat timing in VIEWS_DB, after 'make views'. It builds no
+# view, so it judges the models as they stand. LIBERTY_DIR names other models to check.
+LIBERTY_DIR ?= $(VIEWS_BUILD)
+
+liberty-check: $(VIEWS_MODEL_SDC)
+	status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  log=$(VIEWS_WORK)/liberty_check_$$corner.log; \
+	  CHECK_CORNER=$$corner CHECK_DB=$(VIEWS_DB) CHECK_SPEF=$(VIEWS_SPEF) CHECK_SDC=$(VIEWS_MODEL_SDC) \
+	  CHECK_LIB=$(LIBERTY_DIR)/kpd_$$corner.lib \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) scripts/liberty_check.tcl > $$log 2>&1; \
+	  code=$$?; \
+	  grep '^LIBERTY' $$log; \
+	  test $$code -eq 0 && grep -q '^LIBERTY PASS' $$log || { echo "LIBERTY FAIL $$corner: see $$log"; status=1; }; \
+	done; \
+	exit $$status
