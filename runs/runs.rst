@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row per flow run that decided something. Slack is at SS with 5% derates and 30 ps setup
+One row per flow run that decided something, with the change that it tried and what that gained.
+Slack is at SS with 5% derates and 30 ps setup
 uncertainty, ideal clocks before the clock tree. Hold before the tree is at FF with ideal clocks.
 Area is the standard-cell area without fill and taps.
 
@@ -11,6 +12,7 @@ Area is the standard-cell area without fill and taps.
    * - Run
      - Commit
      - Stage reached
+     - Change and gain
      - WNS (ps)
      - TNS (ns)
      - Hold (ps)
@@ -21,6 +23,7 @@ Area is the standard-cell area without fill and taps.
    * - 0
      - before ``f1ef9c5``
      - placement
+     - first flow pass, eight-lane sampler: 83,497 cells, far over the plan, so the sampler went to four lanes
      - -88.1
      - -20.1
      - -13.2
@@ -31,6 +34,7 @@ Area is the standard-cell area without fill and taps.
    * - 1
      - ``e6965b9``
      - placement
+     - trial synthesis at DOT_WIDTH 32: 941 failing endpoints at -84 ps set the pipelining of softmax and sampler
      - -84.2
      - -14.9
      - -14.8
@@ -41,6 +45,7 @@ Area is the standard-cell area without fill and taps.
    * - 2
      - ``68186b7``
      - placement
+     - pipelined softmax and sampler: placement met timing (+0.1 ps) and repair found 15 endpoints
      - +0.1
      - 0.0
      - -14.2
@@ -51,6 +56,7 @@ Area is the standard-cell area without fill and taps.
    * - 2
      - ``68186b7``
      - clock tree
+     - first own tree with SRAM taps: unit means 60 ps apart, setup -92 ps, which set the RTL changes of run 3
      - -92.2
      - -1.5
      - -0.6
@@ -61,6 +67,7 @@ Area is the standard-cell area without fill and taps.
    * - 3
      - ``e45c459``
      - placement
+     - dot product, requantizer, selection and egress reworked: placement +18.1 ps with nothing to repair
      - +18.1
      - 0.0
      - -15.0
@@ -71,6 +78,7 @@ Area is the standard-cell area without fill and taps.
    * - 3
      - ``e45c459``
      - clock tree
+     - same tree script on run 3: -12.1 ps and 12,107 hold buffers from unbalanced gated subtrees
      - -12.1
      - -0.012
      - -3.5
@@ -81,6 +89,7 @@ Area is the standard-cell area without fill and taps.
    * - 3
      - ``e45c459``
      - global route
+     - global route without repair: -36 ps on global-route parasitics, so repair moved into this stage
      - -36.0
      - -2.55
      - -4.4
@@ -91,6 +100,7 @@ Area is the standard-cell area without fill and taps.
    * - 4
      - uncommitted first balance script on ``e45c459``'s placement
      - clock tree
+     - first balancing of early subtrees, target taken again each round: -3.1 ps
      - -3.1
      - -0.003
      - -0.5
@@ -101,6 +111,7 @@ Area is the standard-cell area without fill and taps.
    * - 4
      - uncommitted first balance script on ``e45c459``'s placement
      - global route
+     - repair at global route on run 4's tree: +4.5 ps, route stopped in favour of run 5
      - +4.5
      - 0.0
      - +8.0
@@ -111,6 +122,7 @@ Area is the standard-cell area without fill and taps.
    * - 5
      - ``2dbeeed`` on ``e45c459``'s placement
      - clock tree
+     - balancing to a fixed 95th percentile: hold buffers from 12,107 to 3,662, setup +0.6 ps
      - +0.6
      - 0.0
      - -1.3
@@ -121,6 +133,7 @@ Area is the standard-cell area without fill and taps.
    * - 5
      - ``2dbeeed`` on ``e45c459``'s placement
      - global route
+     - repair with global-route parasitics: +5.1 ps, no overflow
      - +5.1
      - 0.0
      - +8.0
@@ -131,6 +144,7 @@ Area is the standard-cell area without fill and taps.
    * - 5
      - ``2dbeeed``
      - detailed route
+     - first clean route (3.7 h): extraction showed -15.0 ps at one endpoint
      - -15.0
      - -0.015
      - +2.1
@@ -141,6 +155,7 @@ Area is the standard-cell area without fill and taps.
    * - 5
      - ``0b143ba`` ECO on ``2dbeeed``'s route
      - ECO and fill
+     - threshold swaps on 11 cells: +8.3 ps with every wire kept
      - +8.3
      - 0.0
      - +2.1
@@ -151,6 +166,7 @@ Area is the standard-cell area without fill and taps.
    * - 5
      - ``0b143ba`` final views
      - sign-off, extracted
+     - first full sign-off: hold -0.46 ps and IR 6.6% open, patches lost by the ECO's extraction
      - +8.3
      - 0.0
      - -0.46
@@ -158,3 +174,58 @@ Area is the standard-cell area without fill and taps.
      - 29,983 in signoff, patches lost
      - 11,539 (50.5%)
      - ``07_signoff_run5.rst``
+   * - 6a
+     - ``f9635c6``
+     - placement
+     - frozen outline, hold margins raised, upright north SRAMs: placement +31.7 ps
+     - +31.7
+     - 0.0
+     -
+     - not run
+     - not routed
+     - 10,584 (48.5%)
+     - ``08_run6.rst``
+   * - 6a
+     - ``f9635c6``
+     - clock tree
+     - SRAM target 70 ps: the north SRAMs' clock pins, 84 um from the band, arrived up to 33 ps late (offset 61.1 ps), so the tree was stopped
+     - -10.4
+     - -0.135
+     - +2.5
+     - not run
+     - not routed
+     - 10,584 before the tree
+     - ``08_run6.rst``
+   * - 6
+     - ``6db1ca3``
+     - placement
+     - north SRAMs mirrored so their clock and control pins face the band
+     - +2.5
+     - 0.0
+     -
+     - not run
+     - not routed
+     - 10,723 (49.1%)
+     - ``08_run6.rst``
+   * - 6
+     - ``6db1ca3``
+     - clock tree
+     - SRAM target 80 ps: every SRAM within 6 ps of it, offset 74.3 ps at FF; 3,860 hold buffers
+     - -2.3
+     - -0.005
+     - +9.0
+     - not run
+     - not routed
+     - 11,696 (53.6%)
+     - ``08_run6.rst``
+   * - 6
+     - ``f9635c6``, ``6db1ca3``
+     - global route
+     - repair with a 12 ps hold margin: +4.8 ps, hold +9.5 ps at FF, offset 78.3 ps, no overflow
+     - +4.8
+     - 0.0
+     - +9.5
+     - 0
+     - routing
+     - 11,735 (53.8%)
+     - ``08_run6.rst``
