@@ -36,6 +36,60 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizer stays off the chains, so shift keeps the same two-flop structure"
 
+# FAULTS OF THE OWN CHECKS
+# Each plants a bad input for one of the project's own checks that confirms a figure of the
+# requirements, and the check must fail on it. The slow ones run with --release.
+[[fault]]
+name = "held_back_band_record"
+build = "python3 -B tests/faults/hold_back_record.py tests/cases/latency/good.events"
+command = "make latency-check-bad"
+says = "over the limit"
+
+[[fault]]
+name = "busy_idle_window"
+patch = "tests/faults/busy_idle_window.patch"
+command = "make power-check"
+says = "POWER FAIL"
+release = true
+needs = ["build/flow/final/kpd.odb", "build/flow/final/kpd.v", "build/flow/final/kpd.spef"]
+
+[[fault]]
+name = "bypassed_clock_gates"
+build = "python3 -B tests/faults/bypass_clock_gates.py build/flow/final/kpd.v"
+command = "make gating-check"
+says = "GATED FLOPS FAIL"
+needs = ["build/flow/final/kpd.v"]
+
+[[fault]]
+name = "cells_swapped_to_slvt"
+build = "openroad -no_init -exit -threads 2 tests/faults/swap_to_slvt.tcl"
+command = "make slvt-check"
+says = "SLVT SHARE FAIL"
+needs = ["build/flow/final/kpd.odb"]
+
+[[fault]]
+name = "removed_gates"
+build = "openroad -no_init -exit -threads 2 tests/faults/remove_cells.tcl"
+command = "make floorplan-check-final"
+says = "FAIL utilization"
+needs = ["build/flow/final/kpd.odb"]
+
+[[fault]]
+name = "slow_sram_clock"
+build = "openroad -no_init -exit -threads 2 tests/faults/slow_sram_clock.tcl"
+command = "make clock-check"
+says = "CLOCK FAIL SRAMs ahead"
+release = true
+needs = ["build/flow/final/kpd.odb", "build/flow/final/kpd.spef"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 -B tests/faults/cut_scan_enable.py build/flow/final/kpd.v"
+command = "make scan-check"
+says = "SCAN FAIL"
+release = true
+needs = ["build/flow/final/kpd.v"]
+
 # IR DROP FEED
 # Each bump is taken as its pad, 16 um square, feeding the M9 strap of its rail at points 2 um apart
 # along the 16 um under it. A rail's bumps stand 50 um apart on the crossings of its M8 and M9 straps,
