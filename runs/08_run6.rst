@@ -92,3 +92,60 @@ The worst setup paths at global route start at ``s_axis_tvalid`` (+4.8 ps into t
 strobes), and the worst hold paths at FF end at the ingress skid registers from the west data pins
 (+9.5 ps). The first router run stopped at once on ``-bottom_routing_layer``, which this OpenROAD no
 longer takes (DRT-0509), and ran again without it (commit ``83654c5``).
+
+Detailed route
+--------------
+
+The router ran on 14 threads with no other heavy job. Pin access took 5.5 minutes for 453 unique
+instance patterns, then the passes went as follows (run 5's in brackets)::
+
+    pass  kind            time             markers after
+    0     full            40.9 (43) min    21,358 (21,953)
+    1     full            58.1 (61) min     2,586  (3,026)
+    2     full            38.4 (45) min     1,730  (1,893)
+    3     markers         17.7 (27) min        20     (72)
+    4     guide tiles      1.9  (5) min         6      (6)
+    5     guide tiles      2.0  (3) min         6      (6)
+
+The memory peaked at 32.3 GB in pass 1. The three full passes are 80% of the time, and pass 1 costs
+most, so the time goes into routing everything three times rather than into a few stubborn markers.
+``scripts/drt_markers.tcl`` sorts each pass's markers by place (the 4 um band in front of each SRAM's
+pin edge, the stream band between the macro rows, over a macro, and the channels)::
+
+    place           after pass 1   after pass 2
+    channels            1,450          818
+    stream band           966          834
+    SRAM pin bands        170           78
+
+The stream band holds a third of the free core but half of the markers left after pass 2, and the
+densest 10 um tiles after pass 2 lie at its west end (x = 20 to 50 um, y = 80 to 100 um), where the
+128 west data pins enter and the ingress slot registers sit, and in the south pin stretch below
+column 2's free slot (x = 60 to 80 um, y = 0 to 20 um). Most markers are end-of-line keep-outs and
+spacing on M2 and M3, where the cells' pins are reached. Of the marker reports' named nets, the ingress
+has the most (149 after pass 2), then the head array (85) and the softmax (83). The SRAM pin bands,
+which were the first suspect, hold few. The six markers left after pass 3 are spacing and a short
+between signal wires and the M2 rails or M3 stubs of the supplies, three of them on one ingress slot
+clock net in the stream band.
+
+ECO
+---
+
+Extracted, the routed database met setup with 1.6 ps to spare at SS, so the swap session changed no
+cell. One endpoint lay under the hold ECO's 3 ps margin, at FF::
+
+    scan_in[7] -> hold9778 (BUFx2 RVT) -> input8798 (BUFx2 RVT) -> hold9779 (BUFx2 RVT)
+      -> u_descriptor.u_sampler.corner[775]/SI                       +2.2 ps at FF
+
+The next endpoint had 6.7 ps. The hold ECO stage (``eco_hold.tcl``, commit ``10d2227``) put one buffer
+in front of the flop, destroyed the one split wire and left two nets to route, as intended. The router
+then read guides for all 770,673 pieces of every net, did track assignment for all 344,387 vertical
+wires, and ripped up and routed every worker again: 607 markers by 30% of its first pass, which took
+11.6 minutes to reach 40% (as slow as the full route's first pass). So this OpenROAD routes the whole
+block again after a one-buffer change, as in run 5's first ECO, and an ECO that adds cells costs a
+full detailed route here. The stage was stopped, and its guard against lost wires did not fire,
+because the wires were not lost: the router takes every net with a guide as one to route.
+
+The same endpoint cannot be mended by a threshold swap, because the three buffers on its path are RVT
+already, the slowest flavour. The swap session now also tries that (``eco.tcl``, slower flavours on
+hold paths where setup keeps 20 ps) and found nothing to move. The final views therefore come from
+the swap stage, with this path at +2.2 ps in the flow.

@@ -52,10 +52,51 @@ for {set round 0} {$round < 6} {incr round} {
   puts "eco: round $round, [llength $ends] failing endpoints, $changed cells swapped to SLVT"
   if {!$changed} break
 }
+# HOLD SWAPS
+# Hold misses within the margin are mended the same way, with the cells of the worst path moved one
+# threshold slower (SLVT to LVT, LVT to RVT), so no wire changes. A swap stays only if setup keeps
+# its margin over the cell. Run 6's hold ECO with a buffer sent the router through every net again.
+set hold_margin 3.0
+set setup_keep 20.0
+set hold_swapped 0
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
+  if {![llength $ends]} break
+  set changed 0
+  set moved {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
+      if {[$inst getName] in $moved} continue
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
+      if {[regsub {_ASAP7_75t_SL$} $master _ASAP7_75t_L target] == 0 && [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_R target] == 0} continue
+      set target_master [[ord::get_db] findMaster $target]
+      if {$target_master eq "NULL"} continue
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack < $setup_keep} continue
+      $inst swapMaster $target_master
+      lappend moved [$inst getName]
+      if {![dict exists $swapped [$inst getName]]} {
+        dict set swapped [$inst getName] $master
+      }
+      incr changed
+      incr hold_swapped
+    }
+  }
+  puts "eco: hold round $round, [llength $ends] endpoints under $hold_margin ps, $changed cells moved to a slower threshold"
+  if {!$changed} break
+}
+puts "eco: $hold_swapped hold swaps"
+
 if {[llength [$block getInsts]] != $cells_before} {
   error "eco: the cell count changed, so the routing no longer holds"
 }
-puts "eco: [dict size $swapped] cells swapped to SLVT"
+puts "eco: [dict size $swapped] cells swapped in all"
 report_stage_timing eco
 
 # The extractor drops the router's patches from the database it runs on, so this session writes only

@@ -11,8 +11,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # A buffer goes in front of each endpoint that misses hold by less than the margin, and only the nets it
 # touches are routed again. The session runs no extraction, which would drop the router's patches, and
 # reads the parasitics that the swap session extracted from the same wires.
-# The margin covers the 2.6 ps by which sign-off read hold below the flow on run 5.
-set hold_margin 3e-12
+# In this OpenROAD the router takes every net with a guide as one to route, so even one buffer sends it
+# through the whole block again (run 6: 607 markers by 30% of its first pass). The stage therefore
+# acts only on endpoints that fail in the flow, unless KPD_HOLD_ECO_MARGIN_PS asks for a margin.
+set hold_margin 0.0
 if {[info exists ::env(KPD_HOLD_ECO_MARGIN_PS)]} {
   set hold_margin [expr {$::env(KPD_HOLD_ECO_MARGIN_PS) * 1e-12}]
 }
