@@ -149,3 +149,29 @@ The same endpoint cannot be mended by a threshold swap, because the three buffer
 already, the slowest flavour. The swap session now also tries that (``eco.tcl``, slower flavours on
 hold paths where setup keeps 20 ps) and found nothing to move. The final views therefore come from
 the swap stage, with this path at +2.2 ps in the flow.
+
+Final views
+-----------
+
+``final.tcl`` wrote the views from the swap stage's database (commit ``dce8cc3``), with the
+extraction after the database, DEF and netlist. The flow's own timing on them::
+
+    setup_wns_ss_ps 1.6          (m_axis_tready to u_egress.m_axis_tdata[72])
+    hold_wns_ss_ps 18.5
+    hold_wns_tt_ps 11.8
+    hold_wns_ff_ps 2.2           (scan_in[7] to u_descriptor.u_sampler.corner[775]/SI)
+
+    clk    registers  ss      13331    422.5    492.6    540.4    118.0
+    clk    registers  ff      13331    250.5    288.6    318.5     67.9
+    clk    srams      ff          9    212.5    216.8    220.5      8.0
+    clk    offset     ff     SRAMs ahead of the registers' mean by 71.8 ps
+
+The SRAM offset kept 71.8 ps at FF (58 needed) and grew to 125.9 ps at SS. Setup into the SRAM inputs
+at SS kept 25.9 ps (``u_select.u_score_sram_0`` ``ce_in``), and hold at their inputs 27.5 ps at FF
+(``runs/excerpts/run6_sram_paths.txt``). The floorplan check on the final database reads 53.8%
+utilization (11,735 um2 of cells over 21,822 um2), within the 53% target's 2 points. Excerpts:
+``run6_final_setup_ss.txt``, ``run6_final_hold_ff.txt``, ``run6_congestion_clock.txt``.
+
+Setup margin is thin (1.6 ps), and it sits on the east port path from ``m_axis_tready`` into the
+output registers, not on the softmax path that led run 5. The register skew at SS grew to 118 ps
+(422.5 to 540.4 ps), against 86 ps on run 5.

@@ -229,3 +229,36 @@ Area is the standard-cell area without fill and taps.
      - routing
      - 11,735 (53.8%)
      - ``08_run6.rst``
+   * - 6
+     - ``f9635c6``
+     - detailed route
+     - markers logged each pass: three full passes are 80% of 2.9 h, markers gather in the stream band's west end; clean
+     - +1.6
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 11,735 (53.8%)
+     - ``08_run6.rst``
+   * - 6
+     - ``dce8cc3``
+     - ECO and fill
+     - no setup swap needed; a one-buffer hold ECO made the router route every net again, so it was stopped
+     - +1.6
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 11,735 (53.8%)
+     - ``08_run6.rst``
+   * - 6
+     - ``dce8cc3`` final views
+     - sign-off, extracted
+     - timing and IR drop (1.66%) pass; one register clock pin at 117.6 ps of slew
+     - +4.0
+     - 0.0
+     - +4.5
+     - 0
+     - 0
+     - 11,735 (53.8%)
+     - ``09_signoff_run6.rst``
