@@ -7,72 +7,85 @@ selects up to eight keypoints per cell row by 5 x 5 non-maximum suppression, sam
 64-channel descriptor for each, and sends five-beat records to the tracking DSP on a second 128-bit
 stream. It is one flat ASAP7 hard macro at 1.0 GHz (SS corner) with nine fakeram7_256x256 SRAMs.
 
-![Routed layout, run 5](doc/images/kpd_routed.png)
+![Routed layout, run 6](doc/images/kpd_routed.png)
 
-The picture is run 5's final database (commit `0b143ba`): five SRAM columns against the north and
-south edges, the three logic channels between them and the stream band at mid-height, under the M8
-and M9 straps of the chip grid.
+The picture is run 6's final database (commit `dce8cc3`): five SRAM columns against the north and
+south edges, the north row mirrored so that every SRAM turns its clock and control pins to the stream
+band at mid-height, the three logic channels between the columns, and the M8 and M9 straps of the chip
+grid on top.
 
 ## Status
 
-**RTL frozen, not signed off.** The RTL is frozen at the RTL of commit `e45c459`, and the floorplan
-takes the outline derived from the first full pass from then on: 239.760 x 199.800 um (47,904 um2),
-which gives 52.9% utilization with that pass's routed cell area of 11,539 um2.
+**RTL frozen, not signed off: one clock slew miss.** The RTL is frozen at the RTL of commit `e45c459`,
+and the floorplan takes the outline fixed at freeze: 239.760 x 199.800 um (47,904 um2, 1.2:1).
 
-Run 5, the first full pass, went from synthesis to GDS on the pre-freeze die of 242.352 x 201.960 um,
-and `signoff` ran in full on it (both modes, SS, TT and FF, extracted parasitics). That run's verdict
-was FAIL. Sixteen checks failed only on pending rows left from before the route, which are removed,
-and the routing, DRC and LVS misses came from patches that the ECO stage had dropped. After the fix a
-recheck of the layout and timing checks passes routing, drc and lvs. What remains open is in
-`signoff/pending` and below. Figures name the commit and run that made them
-(run records are in `runs/`, the sign-off run in `runs/07_signoff_run5.rst`). CI (`.ci/run`) passed on
-commit `d4b73a1` in a fresh clone with an empty environment and HOME: 34 checks in about 18 minutes.
-Later commits change only the flow's route and ECO stages (their scripts and make rules), the scan check's bench, the records and the
-documents; of these CI runs none.
+Run 6 is the first full pass on that outline, from synthesis to GDS, on commits `f9635c6` to
+`dce8cc3` (records `runs/08_run6.rst` and `runs/09_signoff_run6.rst`). `signoff` ran in full on its
+final views (both modes, SS, TT and FF, extracted parasitics) and ended FAIL: 26 checks pass, and of
+the three that fail, slack and ir failed only on pending rows left from run 5, under which nothing
+fails now (the rows are removed). The one real miss is the clock slew at one register, which stands in
+`signoff/pending`. A recheck of slack, clocks and ir with the mended pending list is under way at this commit.
+The project's own checks pass on the same views. Every figure below is from run 6's final views
+(commit `dce8cc3`) unless it names another source, and `runs/signoff.csv` holds the sign-off run's
+figures. CI (`.ci/run`) passed on commit `082107b` in a fresh clone with an empty environment and
+HOME (34 checks); later commits add records, documents, the hold-ECO margin, the swap ECO's hold
+step, views and fault entries, and CI did not run on them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS | 1.0 GHz | +8.3 ps worst slack | signoff, run 5 final views |
-| Hold at TT and FF | no violation | -0.46 ps at FF, one port path (missed) | signoff, run 5 final views |
-| Port registers against the mean clock arrival | 30 ps or 5% of the period | within 40 ps, passes | signoff clocks, run 5 |
-| Register clock skew, insertion | | 86 ps and 516 ps at SS; 62 ps and 300 ps at FF | signoff clocks; `make clock-check`, run 5 |
-| SRAM clock offset at FF | 58 ps or more (50 ps input hold and 8 ps uncertainty) | 54.2 ps (missed) | `make clock-check`, run 5 |
-| Routing and DRC | no marker | none on the views with the patches kept (the first views lost them: 29,983 and 34,109 markers) | signoff routing and drc, run 5 recheck |
-| LVS | every pin on its net | passes on the views with the patches kept | signoff lvs, run 5 recheck |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 67,335 | signoff size, run 3 synthesis |
+| Clock, setup at SS | 1.0 GHz | +4.0 ps worst slack | signoff slack |
+| Hold at TT and FF | no violation | +4.5 ps worst slack | signoff slack |
+| Port registers against the mean clock arrival | 5% of the period | within 47.8 ps at SS (`u_ingress.input_ready`) | signoff clocks |
+| Clock slew at register pins | 60 ps (ASAP7) | 117.6 ps at one pin, `u_descriptor.u_sampler.corner[646]` (missed) | signoff clocks |
+| Register clock skew, insertion | | 118 ps and 493 ps at SS; 68 ps and 289 ps at FF | `final.tcl` clock report |
+| SRAM clock offset at FF | 58 ps or more (50 ps input hold and 8 ps uncertainty) | 71.8 ps mean, 68.1 ps at the latest SRAM | `make clock-check` |
+| Routing, DRC and LVS | no marker | none | signoff routing, drc, lvs |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 67,335 | signoff size |
 | Dot width | 24 to 48 | 32 | bench |
 | Cell interval | at most 688 cycles | 516 cycles | bench workload run, RTL and gate level |
 | Multiplier slots a cell | at most 16,512 | 16,512 | 516 x 32 |
-| Band latency | at most 2,048 cycles | 1,533 cycles | bench workload run, RTL and gate level |
-| Utilization | 53% of the macro-free core | 50.5% on run 5's die (missed); 52.9% on the frozen outline | run 5 |
-| SLVT share | at most 28% of cells | 0.16% | `make slvt-check`, run 5 |
+| Band latency | at most 2,048 cycles | 1,533 cycles (workload), 1,476 (gaps), 1,427 (settings), 1,027 (half load) | `make latency-check` on the RTL |
+| Outline | 47,900 to 47,908 um2, 1.2:1 | 47,904 um2, 1.200 | signoff goals |
+| Utilization | 53% of the macro-free core | 53.8% (11,735 um2 over 21,822 um2) | `make floorplan-check-final` |
+| SLVT share | at most 28% of cells | 0.19% | `make slvt-check` |
 | Macro area | at least 25,000 um2 | 25,137 um2 (nine macros) | signoff goals |
-| Static IR drop | at most 3% per rail, each SRAM at 2 mW | 6.59% VDD, 6.17% VSS, with the SRAMs at 4.8 mW each (missed) | signoff ir, run 5 |
-| Idle and half-load power | at most 15% and 60% of full load | 3.8% and 54.3% (15.20, 8.26 and 0.57 mW) | `make power-check`, run 5 |
-| Flops behind clock gates | at least 90% (plan 97%) | 99.98% | `make gating-check`, run 5 |
-| Scan | eight chains | eight chains of 1,666 and 1,667 flops shift | `make scan-check`, run 5 |
+| Static IR drop | at most 3% per rail, each SRAM at 2 mW or more | 1.66% VDD, 1.54% VSS, SRAMs at 2.75 to 3.04 mW | signoff ir and power |
+| Idle and half-load power | at most 15% and 60% of full load | 3.2% and 54.2% (15.24, 8.26 and 0.49 mW) | `make power-views`, `views/power` |
+| Flops behind clock gates | at least 90% (plan 97%) | 99.98% | `make gating-check` |
+| Scan | eight chains | eight chains of 1,666 and 1,667 flops shift | `make scan-check` |
 
 ## Closed and open
 
 Closed:
 - RTL of every unit, one module per file, with two-level clock gating and scan ports; RTL freeze.
 - Reference model, ten generated cases and the self-checking bench with twelve runs.
-- On run 5's final views, signoff's lock, design, bench, coverage (99.6% of lines, 99.1% of branches),
-  mutants (four survivors, each shown output-invisible), gatesim, size, equiv, rtl, structure,
-  crossings, placement, macros, grid, power, corners, parasitics, clocks, electrical, sdc,
-  constrained, exceptions and goals, and routing, drc and lvs on the views rewritten with the
-  router's patches kept (antenna is not applicable: the kit has no antenna rules).
-- The flow from synthesis to GDS with scan, a balanced clock tree, scan order by clock leaf, repair at
-  global route and a threshold-swap ECO on the routed database.
-- The project's own checks on the final netlist: scan shift, four-state run, power at three loads,
-  gated flop share and SLVT share.
+- On run 6's final views, signoff's lock, design, bench, coverage, mutants (four survivors, each shown
+  output-invisible), gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+  power, drc, lvs, corners, parasitics, electrical, sdc, constrained, exceptions, goals and faults, and
+  slack and ir by their figures (antenna, frozen, rebuilt and levels are not applicable).
+- The flow from synthesis to GDS on the frozen outline, with the north SRAMs mirrored so that every
+  SRAM's clock and control pins face the stream band, a balanced tree with the SRAMs 80 ps early,
+  repair at global route with a 12 ps hold margin, and a threshold-swap ECO on the routed database.
+- The project's own checks on the final views: scan shift, four-state run, power at three loads with
+  their reports and activity, gated flop share, SLVT share, SRAM clock offset and utilization, and
+  band latency on the RTL. Each of these has a fault in `signoff/kpd.toml` that makes it fail.
 
-Open (the first two are rows in `signoff/pending`, the last two are the project's own checks):
-- Hold at FF at one port path (-0.46 ps).
-- IR drop of 6.6% against 3%, with one feed point a bump and the SRAMs at 4.8 mW each.
-- The SRAM clock offset at FF, 54.2 ps against 58 (`make clock-check`).
-- Utilization on run 5's die, 50.5% against 53% (`scripts/check_floorplan.tcl`); the frozen outline
-  gives 52.9% for the same cells.
+Open:
+- Clock slew of 117.6 ps at one register's clock pin (`signoff/pending`). The tree builder put
+  `u_descriptor.u_sampler.corner[646]` on a leaf whose driver lies 130 um away, and the flow checked
+  clock slew against Liberty's limit, not sign-off's 60 ps. The fix is in the next pass.
+- An ECO that adds a cell sends this router through every net again (run 6's one-buffer hold ECO), so
+  the hold-ECO stage acts only on endpoints that fail in the flow. A metal-only change costs a full
+  detailed route.
+- Detailed routing takes 2.9 h of the pass's 5 h, most of it in the three full passes. Its markers
+  gather at the west end of the stream band and in the south pin stretch (`runs/08_run6.rst`); no
+  change has been tried on them yet.
+- The IR drop path was not split by layer: sign-off's files give segment currents without node
+  voltages.
+- The hand-off views (`make views`) and the Liberty check were built on run 6's final views after the
+  sign-off run; the committed views and their `[[rebuilt]]` entries are not in yet.
+- Band latency on the final netlist (`make latency-check-netlist`) was run on the synthesis netlist
+  only; the release run with `--release` was not made.
 
 ## Using it
 
@@ -84,9 +97,13 @@ sign-off command that judges the design. Only a SIGNOFF PASS from `signoff` coun
 |---|---|
 | `.ci/run` | the test command: cases and model tests, signoff lock, design, bench, mutants and coverage, the flow through global placement with its checks, and signoff's early run |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make synth floorplan pdn place cts route eco final` | the flow stage by stage, each saving a database under `build/flow/db`; `final` also writes the GDS |
+| `make synth floorplan pdn place cts route eco hold-eco final` | the flow stage by stage, each saving a database under `build/flow/db`; `final` also writes the GDS |
 | `make signoff` | the flow to GDS, then `signoff` in full and the project's own checks; outside CI |
-| `make own-checks` | scan shift, four-state run, power, gating share, SLVT share and clock arrivals on the final views |
+| `make own-checks` | scan shift, four-state run, power, gating share, SLVT share, clock arrivals and the floorplan check on the final views |
+| `make views` | the hand-off views from the final database into `build/views` (`views/README.md`) |
+| `make liberty-check` | each corner's timing model against the block's flat timing |
+| `make power-views power-views-check` | power reports at three loads with their activity into `views/power`, and the comparison with the committed ones |
+| `make latency-check latency-check-netlist` | band latency from the bench's event lines, on the RTL and on a netlist |
 | `make outline` | the die that gives 53% utilization from the final cell area at 1.2:1 |
 | `make flow-report flow-check` | placed timing, layout picture and the floorplan check |
 | `make function` | signoff lock, design, bench, mutants and coverage |
@@ -97,9 +114,11 @@ time budget (`KPD_FAST_PLACE=1`), so `.ci/run` belongs in a clean checkout.
 
 ## Documents
 
-- `doc/specification.rst`: structure, memory maps, latency budget, sizing, floorplan and clocking.
+- `doc/specification.rst`: structure, memory maps, latency budget, sizing, floorplan, power grid and clocking.
 - `doc/interface.rst`: ports, packets, records, errors, reset and ordering.
+- `doc/integration.rst`: what the chip team needs to place the macro: pins, budgets, clock, reset, scan, grid and open items.
 - `doc/arithmetic.rst`: the bit-exact arithmetic.
 - `doc/design_review.rst`: review cases, fixes and the tests that cover them.
 - `doc/verification.rst`: model, bench runs, mutant survivors and the project's own checks.
 - `runs/`: the run table and a record of each run that decided something.
+- `views/`: the hand-off views and power reports.
