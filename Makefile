@@ -199,7 +199,7 @@ ci: cases-check model-test function ci-flow
 # The whole sign-off from a clean checkout: the flow to GDS, the command in full, then the project's own
 # checks on the final views. It runs outside CI.
 .PHONY: signoff
-signoff: final
+signoff: final views
 	status=0; \
 	signoff run signoff/kpd.toml --out build/signoff/full -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -416,7 +416,7 @@ VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 VIEWS_MODEL_SDC := $(VIEWS_WORK)/kpd_model.sdc
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/kpd_$(corner).lib)
-VIEWS_FILES := $(VIEWS_BUILD)/kpd.lef $(VIEWS_BUILD)/kpd.v $(VIEWS_BUILD)/kpd_physical.v \
+VIEWS_FILES := $(VIEWS_BUILD)/kpd.lef $(VIEWS_BUILD)/kpd.v $(VIEWS_BUILD)/kpd.v.gz $(VIEWS_BUILD)/kpd_physical.v \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/kpd_$(mode).sdc) $(VIEWS_LIBERTY) \
   $(if $(VIEWS_SPEF),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/kpd_$(corner).spef)) \
   $(if $(VIEWS_GDS),$(VIEWS_BUILD)/kpd.gds)
@@ -449,6 +449,10 @@ $(VIEWS_MODEL_SDC): flow/constraints/kpd.sdc
 
 $(VIEWS_BUILD)/kpd_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_MODEL_SDC) $(FLOW_SCRIPTS)/views_liberty.tcl $(FLOW_SETUP)
 	$(call VIEWS_SESSION,$(FLOW_SCRIPTS)/views_liberty.tcl,liberty_$*,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_MODEL_SDC))
+
+# The netlist is committed compressed, without a name or date in the header.
+$(VIEWS_BUILD)/kpd.v.gz: $(VIEWS_BUILD)/kpd.v
+	gzip -n -9 -c $< > $@
 
 # The kit has one set of extraction rules, so every corner gets the same parasitics.
 $(VIEWS_BUILD)/kpd_%.spef: $(VIEWS_SPEF)

@@ -36,6 +36,24 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizer stays off the chains, so shift keeps the same two-flop structure"
 
+# HAND-OFF VIEWS
+# make views writes them from the final database to build/views, and the copies in views/ must be those.
+[[rebuilt]]
+committed = "views/kpd.lef"
+built = "build/views/kpd.lef"
+
+[[rebuilt]]
+committed = "views/kpd_*.lib"
+built = "build/views/kpd_*.lib"
+
+[[rebuilt]]
+committed = "views/kpd_*.sdc"
+built = "build/views/kpd_*.sdc"
+
+[[rebuilt]]
+committed = "views/kpd.v.gz"
+built = "build/views/kpd.v.gz"
+
 # FAULTS OF THE OWN CHECKS
 # Each plants a bad input for one of the project's own checks that confirms a figure of the
 # requirements, and the check must fail on it. The slow ones run with --release.
