@@ -85,8 +85,11 @@ Notes and what was not judged
   utilization), and each was caught. The power, clock and scan faults run only with ``--release`` and
   were not planted here.
 - ``record`` was not compared, since this run wrote the file.
-- A second run with ``--only slack,clocks,ir`` after the pending rows were mended is in
-  ``build/signoff/recheck`` (not committed); its result is in the README.
+- A second run with ``--only slack,clocks,ir`` on the same views, after the pending rows were mended,
+  passed slack (36 of 36 items) and ir (2 of 2) and left clocks OPEN under its pending row. The full
+  run was not repeated.
+- The ``[[rebuilt]]`` entries joined the configuration after this run, and passed (7 of 7 items) in a
+  run of their own once the views were committed.
 
 Own checks on the same views
 ----------------------------

@@ -24,12 +24,13 @@ Run 6 is the first full pass on that outline, from synthesis to GDS, on commits 
 final views (both modes, SS, TT and FF, extracted parasitics) and ended FAIL: 26 checks pass, and of
 the three that fail, slack and ir failed only on pending rows left from run 5, under which nothing
 fails now (the rows are removed). The one real miss is the clock slew at one register, which stands in
-`signoff/pending`. A recheck of slack, clocks and ir with the mended pending list is under way at this commit.
+`signoff/pending`. A recheck of slack, clocks and ir with the mended pending list (`--only`, same views) passed slack
+and ir and left clocks OPEN under its pending row. The full run was not repeated with the mended list.
 The project's own checks pass on the same views. Every figure below is from run 6's final views
 (commit `dce8cc3`) unless it names another source, and `runs/signoff.csv` holds the sign-off run's
-figures. CI (`.ci/run`) passed on commit `082107b` in a fresh clone with an empty environment and
-HOME (34 checks); later commits add records, documents, the hold-ECO margin, the swap ECO's hold
-step, views and fault entries, and CI did not run on them.
+figures. CI (`.ci/run`) passed on commit `2c4687f` in a fresh clone with an empty environment and HOME (34
+checks in under 20 minutes); the later commits add the views, their `[[rebuilt]]` entries and
+documents.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -44,7 +45,7 @@ step, views and fault entries, and CI did not run on them.
 | Dot width | 24 to 48 | 32 | bench |
 | Cell interval | at most 688 cycles | 516 cycles | bench workload run, RTL and gate level |
 | Multiplier slots a cell | at most 16,512 | 16,512 | 516 x 32 |
-| Band latency | at most 2,048 cycles | 1,533 cycles (workload), 1,476 (gaps), 1,427 (settings), 1,027 (half load) | `make latency-check` on the RTL |
+| Band latency | at most 2,048 cycles | 1,533 cycles (workload), 1,476 (gaps), 1,427 (settings), 1,027 (half load), the same on the RTL and the final netlist | `make latency-check latency-check-netlist` |
 | Outline | 47,900 to 47,908 um2, 1.2:1 | 47,904 um2, 1.200 | signoff goals |
 | Utilization | 53% of the macro-free core | 53.8% (11,735 um2 over 21,822 um2) | `make floorplan-check-final` |
 | SLVT share | at most 28% of cells | 0.19% | `make slvt-check` |
@@ -68,7 +69,11 @@ Closed:
   repair at global route with a 12 ps hold margin, and a threshold-swap ECO on the routed database.
 - The project's own checks on the final views: scan shift, four-state run, power at three loads with
   their reports and activity, gated flop share, SLVT share, SRAM clock offset and utilization, and
-  band latency on the RTL. Each of these has a fault in `signoff/kpd.toml` that makes it fail.
+  band latency on the RTL and the final netlist. Each of these has a fault in `signoff/kpd.toml` that
+  makes it fail.
+- The hand-off views in `views/` (LEF, timing models at three corners, SDC by mode, final netlist,
+  power reports), each text view checked against a fresh build by signoff's rebuilt check, and the
+  timing models within 1.5 ps of the block's flat timing at every corner (`make liberty-check`).
 
 Open:
 - Clock slew of 117.6 ps at one register's clock pin (`signoff/pending`). The tree builder put
@@ -82,10 +87,9 @@ Open:
   change has been tried on them yet.
 - The IR drop path was not split by layer: sign-off's files give segment currents without node
   voltages.
-- The hand-off views (`make views`) and the Liberty check were built on run 6's final views after the
-  sign-off run; the committed views and their `[[rebuilt]]` entries are not in yet.
-- Band latency on the final netlist (`make latency-check-netlist`) was run on the synthesis netlist
-  only; the release run with `--release` was not made.
+- The release run (`signoff run --release`) was not made, so the power, clock and scan faults have
+  not been planted by signoff yet. The full sign-off run predates the `[[rebuilt]]` entries, which
+  passed in a run of their own.
 
 ## Using it
 
