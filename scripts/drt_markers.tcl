@@ -70,6 +70,7 @@ foreach report $::env(MARKER_REPORTS) {
       incr count(type,$type)
       incr count(layer,$layer)
       incr count(cell,$place,$layer,$type)
+      incr count(tile,[expr {int(($x0 + $x1) / 20.0) * 10}],[expr {int(($y0 + $y1) / 20.0) * 10}])
       incr total
       continue
     }
@@ -93,5 +94,15 @@ foreach report $::env(MARKER_REPORTS) {
   }
   foreach item [lrange [lsort -integer -decreasing -index 1 $items] 0 11] {
     puts [format "markers:   top    %-40s %7d" [lindex $item 0] [lindex $item 1]]
+  }
+
+  # Densest 10 um tiles, by their lower-left corner
+  set items {}
+  foreach key [array names count tile,*] {
+    lappend items [list [string range $key 5 end] $count($key)]
+  }
+  foreach item [lrange [lsort -integer -decreasing -index 1 $items] 0 11] {
+    lassign [split [lindex $item 0] ,] x y
+    puts [format "markers:   tile   %-22s %7d  %s" "$x,$y" [lindex $item 1] [place_of [expr {$x + 5.0}] [expr {$y + 5.0}]]]
   }
 }

@@ -29,7 +29,7 @@ and ir and left clocks OPEN under its pending row. The full run was not repeated
 The project's own checks pass on the same views. Every figure below is from run 6's final views
 (commit `dce8cc3`) unless it names another source, and `runs/signoff.csv` holds the sign-off run's
 figures. CI (`.ci/run`) passed on commit `2c4687f` in a fresh clone with an empty environment and HOME (34
-checks in under 20 minutes); the later commits add the views, their `[[rebuilt]]` entries and
+checks in under 20 minutes); the later commits add the views, their `[[rebuilt]]` entries, the marker script's tile count and
 documents.
 
 | Target | Specification | Measured | Source |
