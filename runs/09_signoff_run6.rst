@@ -72,7 +72,9 @@ which this meets, while sign-off holds clock pins to 60 ps on ASAP7. Moving the 
 the same gated clock near it changes two clock nets, and this OpenROAD's router routes the whole block
 again for any ECO that touches a net (run record 08), so the fix waits for the next pass: after the
 tree, each register whose leaf driver lies far from it joins the nearest leaf of its own gated clock,
-and the flow checks clock-pin slew against 60 ps.
+and the flow checks clock-pin slew against 60 ps. On the final database 34 register clock pins lie
+more than 40 um (Manhattan) from their leaf driver, the next worst at 71 um on a softmax leaf; only
+the one at 117.6 um breaks the limit.
 
 Notes and what was not judged
 -----------------------------
