@@ -28,9 +28,9 @@ fails now (the rows are removed). The one real miss is the clock slew at one reg
 and ir and left clocks OPEN under its pending row. The full run was not repeated with the mended list.
 The project's own checks pass on the same views. Every figure below is from run 6's final views
 (commit `dce8cc3`) unless it names another source, and `runs/signoff.csv` holds the sign-off run's
-figures. CI (`.ci/run`) passed on commit `2c4687f` in a fresh clone with an empty environment and HOME (34
-checks in under 20 minutes); the later commits add the views, their `[[rebuilt]]` entries, the marker script's tile count and
-documents.
+figures. CI (`.ci/run`) passed on commit `0142038` in a fresh clone with an empty environment and HOME (34
+checks in under 20 minutes); the later commits change only the router marker script's report and the
+records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
