@@ -107,3 +107,14 @@ Own checks on the same views
     check_floorplan: PASS utilization: 53.8% (11735 um2 over 21822 um2), target 53.0 +/- 2.0 after the clock tree
 
 The power reports with their activity are in ``views/power``.
+
+Stray sinks at the tree (trial)
+-------------------------------
+
+``cts.tcl`` now moves each register that lies more than 40 um from its leaf driver to the nearest leaf
+below the same clock gate, where one lies within 40 um (commit after ``5a5ae60``). Tried on run 6's
+placed database in a scratch build (tree stage only, not routed), it moved six registers, among them
+``u_descriptor.u_sampler.corner[646]`` from 117 um to 4 um of its new leaf. With placement parasitics
+the worst register clock-pin slew over the corners fell from 114.5 ps (11 pins over 60 ps) on run 6's
+tree to 63.6 ps (4 pins over), the registers' spread at SS from 95.7 to 77.5 ps, and setup (-2.3 ps),
+hold at FF (+9.0 ps) and the SRAM offset (74.2 ps) stayed as they were. The next full pass takes it.

@@ -28,6 +28,68 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# STRAY SINKS
+# The tree builder can hang a register on a leaf whose driver lies far away: run 6 had one 130 um from
+# its leaf and 117.6 ps of clock slew at TT, against sign-off's 60 ps. Each register more than 40 um
+# from its leaf driver moves to the nearest leaf below the same clock gate, if one lies within 40 um.
+proc clock_source_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set stray_distance 40.0
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} continue
+  lassign [[$driver getInst] getLocation] x y
+  dict lappend leaves [[clock_source_net $net] getName] [list $net $x $y]
+}
+set moved 0
+foreach source [dict keys $leaves] {
+  set candidates [dict get $leaves $source]
+  foreach candidate $candidates {
+    lassign $candidate net driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance <= $stray_distance} continue
+      set best $net
+      set best_distance $distance
+      foreach other $candidates {
+        lassign $other other_net other_x other_y
+        set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+        if {$other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne $net && $best_distance <= $stray_distance} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+        puts [format "cts: %s moves from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$net getName] $distance [$best getName] $best_distance]
+      }
+    }
+  }
+}
+puts "cts: $moved stray registers moved"
 estimate_parasitics -placement
 report_clock_arrivals cts_built
 
