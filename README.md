@@ -29,8 +29,8 @@ and ir and left clocks OPEN under its pending row. The full run was not repeated
 The project's own checks pass on the same views. Every figure below is from run 6's final views
 (commit `dce8cc3`) unless it names another source, and `runs/signoff.csv` holds the sign-off run's
 figures. CI (`.ci/run`) passed on commit `0142038` in a fresh clone with an empty environment and HOME (34
-checks in under 20 minutes); the later commits change only the router marker script's report and the
-records.
+checks in under 20 minutes); the later commits change the router marker script's report, the
+records and the tree stage's stray-register move, which CI does not run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -78,7 +78,9 @@ Closed:
 Open:
 - Clock slew of 117.6 ps at one register's clock pin (`signoff/pending`). The tree builder put
   `u_descriptor.u_sampler.corner[646]` on a leaf whose driver lies 130 um away, and the flow checked
-  clock slew against Liberty's limit, not sign-off's 60 ps. The fix is in the next pass.
+  clock slew against Liberty's limit, not sign-off's 60 ps. `cts.tcl` now moves such registers to a
+  near leaf of their own gate; tried at the tree stage on run 6's placement, it brought the worst
+  clock-pin slew from 114.5 to 63.6 ps (placement parasitics), and it waits for the next full pass.
 - An ECO that adds a cell sends this router through every net again (run 6's one-buffer hold ECO), so
   the hold-ECO stage acts only on endpoints that fail in the flow. A metal-only change costs a full
   detailed route.
