@@ -71,3 +71,63 @@ proc report_stage_timing {stage} {
   close $summary
   puts [exec cat $report_dir/${stage}_summary.txt]
 }
+
+# CLOCK-PIN SLEW
+# Sign-off holds the slew at every clock pin to 60 ps at TT on ASAP7, far below Liberty's limit, which is
+# all that repair_design sees. The flow counts these pins itself: registers, clock gates and SRAMs. Run 6
+# met Liberty's limit and still had one register at 117.6 ps. The result is a list of {pin ps}, worst
+# first, at the named corner.
+set clock_pin_slew_limit_ps 60.0
+proc clock_sink_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter {ref_name =~ ICG*}] -filter {direction == input}] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $pins]
+}
+
+proc clock_pin_slews {corner} {
+  array set keys [list -scenes $corner]
+  set scenes [sta::parse_scenes_or_all keys]
+  set slews {}
+  foreach pin [clock_sink_pins] {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge $scenes max 0 3]
+        if {![string is double -strict $slew]} {
+          error "clock_pin_slews: no slew at [get_full_name $pin] ($slew)"
+        }
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    lappend slews [list [get_full_name $pin] $worst]
+  }
+  if {![llength $slews]} {
+    error "clock_pin_slews: no clock pins found"
+  }
+  return [lsort -real -decreasing -index 1 $slews]
+}
+
+# Writes STAGE_clock_slew.rpt (TT against the limit, SS beside it) and returns the worst at TT in ps.
+proc report_clock_pin_slew {stage} {
+  global report_dir clock_pin_slew_limit_ps
+  set tt [clock_pin_slews tt]
+  set ss [dict create {*}[join [clock_pin_slews ss]]]
+  set over [llength [lsearch -all -index 1 -real -inline -not [lmap item $tt {expr {[lindex $item 1] > $clock_pin_slew_limit_ps ? $item : [list [lindex $item 0] -1]}}] -1]]
+  set report [open $report_dir/${stage}_clock_slew.rpt w]
+  puts $report [format "clock pins %d, worst slew at tt %.1f ps, %d over %.0f ps" [llength $tt] [lindex $tt 0 1] $over $clock_pin_slew_limit_ps]
+  puts $report [format "%-70s %8s %8s" pin tt_ps ss_ps]
+  foreach item [lrange $tt 0 19] {
+    lassign $item name slew
+    puts $report [format "%-70s %8.1f %8.1f" $name $slew [dict get $ss $name]]
+  }
+  close $report
+  puts [exec head -8 $report_dir/${stage}_clock_slew.rpt]
+  return [lindex $tt 0 1]
+}

@@ -29,6 +29,47 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# LEAF DRIVERS
+# For a small gated clock the tree builder leaves the leaf buffers where its branches split, up to 60 um
+# from the registers they drive: a trial on run 6's placement had 18 softmax registers at 59 ps of clock
+# slew at TT, against sign-off's 60 ps, on a leaf whose driver lay 50 um south-west of all of them. Each
+# leaf driver more than 10 um from the median of its registers moves there; the median, not the centre,
+# so that one stray register (below) does not pull its leaf away from the rest. Legalization follows the
+# timing repair.
+set leaf_offset 10.0
+set moved_drivers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(SDF|DFF)} $master]} {
+      set leaf 0
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || ![llength $xs]} continue
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  set inst [$driver getInst]
+  lassign [$inst getLocation] driver_x driver_y
+  set offset [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$offset <= $leaf_offset} continue
+  $inst setLocation $x $y
+  incr moved_drivers
+  puts [format "cts: %s moves %.0f um to the median of its %d registers" [$inst getName] $offset [llength $xs]]
+}
+puts "cts: $moved_drivers leaf drivers moved"
+
 # STRAY SINKS
 # The tree builder can hang a register on a leaf whose driver lies far away: run 6 had one 130 um from
 # its leaf and 117.6 ps of clock slew at TT, against sign-off's 60 ps. Each register more than 40 um
@@ -241,5 +282,6 @@ global_connect
 estimate_parasitics -placement
 report_stage_timing cts
 report_clock_arrivals cts
+report_clock_pin_slew cts
 
 write_db $db_dir/5_1_cts.odb

@@ -35,6 +35,7 @@ foreach corner {ss tt ff} {
 }
 report_stage_timing final
 report_clock_arrivals final
+report_clock_pin_slew final
 
 # LAYOUT IMAGE
 # The image is drawn without a display, about 800 pixels across the die.

@@ -54,5 +54,6 @@ if {$antenna_nets > 0} {
 estimate_parasitics -global_routing
 report_stage_timing grt
 report_clock_arrivals grt
+report_clock_pin_slew grt
 
 write_db $db_dir/5_2_grt.odb
