@@ -215,10 +215,15 @@ keeps its flops and ends, and its interior is reordered so that flops on one clo
 other. Links between leaves, which need hold buffers at FF, are then about one per leaf.
 
 The clock tree is built from the south ``clk`` pin through the coarse and fine gates with BUFx12 and
-BUFx8 buffers in LVT. Subtrees that the builder leaves early are then delayed by buffers to the
-registers' 95th percentile of arrival at SS. The SRAM clock pins are taken off the tree while it is
-built and then hung on buffers of their own unit's subtree, about 60 ps ahead of the registers' mean
-arrival at FF, which covers the macros' 50 ps input hold and the 8 ps hold uncertainty.
+BUFx8 buffers in LVT. For small gated clocks the builder leaves leaf buffers where the branches split,
+up to 60 um from their registers, so each leaf driver more than 10 um from the median of its
+registers is moved to that median. A register more than 40 um from its leaf driver then moves to the
+nearest leaf of the same gate. Both keep the slew at every clock pin under sign-off's 60 ps at TT,
+which is far below Liberty's limit. Subtrees that the builder leaves early are then delayed by
+buffers to the registers' 95th percentile of arrival at SS. The SRAM clock pins are taken off the
+tree while it is built and then hung on buffers of their own unit's subtree, aimed 80 ps ahead of
+the registers' mean arrival at FF. At least 58 ps must remain on the final views, for the macros'
+50 ps input hold and the 8 ps hold uncertainty, and routing and repair take up to 12 ps of it.
 
 Floorplan
 ---------
