@@ -77,18 +77,18 @@ Own checks
 ----------
 
 Each check below is the project's own, covers something that ``signoff`` does not measure, and was
-seen to fail once on a bad input. The figures are from run 6's final views (commit ``dce8cc3``). The
-checks that confirm a figure of the requirements also have a fault in ``signoff/kpd.toml``
-(``tests/faults``), which ``signoff``'s faults check plants in a copy of the project; on run 6 it
-planted the latency, gating, SLVT and utilization faults and each was caught, and the power, clock
-and scan faults run only with ``--release``.
+seen to fail once on a bad input. The figures are from run 7's final views (flow of commit
+``06a1546``). The checks that confirm a figure of the requirements also have a fault in
+``signoff/kpd.toml`` (``tests/faults``), which ``signoff``'s faults check plants in a copy of the
+project. On run 7 the full run planted the latency, gating, SLVT and utilization faults and caught
+each, and the power, clock and scan faults run only with ``--release`` (see the README).
 
 .. list-table::
    :header-rows: 1
    :widths: 24 30 46
 
    * - Check
-     - Run 6 final views
+     - Run 7 final views
      - Seen failing on
    * - ``scripts/check_constraints.tcl``
      - pass (CI placement)
@@ -96,12 +96,12 @@ and scan faults run only with ``--release``.
        unconstrained endpoints); run 1's placed database, whose repair buffers were not on the
        supplies (34,574 pins); run 3's CI placement, where ``rst_n`` had no input delay
    * - ``scripts/check_floorplan.tcl`` (``make floorplan-check-final``)
-     - every item passes, utilization 53.8% (53 +/- 2%)
+     - every item passes, utilization 53.6% (53 +/- 2%)
      - a database with ``s_axis_tdata[0]`` moved to the north edge; run 5's own utilization (50.5%);
        a copy with 10% of the gate area removed (48.4%)
    * - ``make latency-check``
      - worst band 1,533 cycles (workload), 1,476 (gaps), 1,427 (settings), 1,027 (half load) on the
-       RTL; the stall case reported apart
+       RTL and on run 7's final netlist; the stall case reported apart
      - an event log with one band's records held back (2,049 cycles), a band without its records, and
        truncated, empty, unparsed and absent logs (``make latency-check-bad``)
    * - ``make scan-check``
@@ -112,7 +112,7 @@ and scan faults run only with ``--release``.
      - no unknown ``s_axis_tready``, ``m_axis_tvalid`` or ``m_axis_tlast`` at 398 edges after reset
      - a netlist whose ``m_axis_tvalid`` buffer reads an undriven net
    * - ``make power-check``, ``make power-views``
-     - 15.24 mW full, 8.26 mW half, 0.49 mW idle (standard cells at TT, extracted); idle 3.2% and
+     - 15.25 mW full, 8.26 mW half, 0.49 mW idle (standard cells at TT, extracted); idle 3.2% and
        half 54.2% of full load; reports in ``views/power``
      - the full and half activity files swapped (195.6%); idle activity with every gate open
        (148.6% on a placed database); a spoilt report figure and a spoilt activity file
@@ -122,14 +122,14 @@ and scan faults run only with ``--release``.
        reset synchronizer stages
      - a netlist with every softmax flop on the root clock (85.0%); every clock gate bypassed (0%)
    * - ``make slvt-check``
-     - 147 of 75,433 cells (0.19%)
+     - 148 of 74,960 cells (0.20%)
      - a database with every third cell swapped to SLVT (33.3%)
    * - ``make clock-check``
-     - SRAMs ahead of the registers' mean at FF by 71.8 ps on average and 68.1 ps at the latest (at
+     - SRAMs ahead of the registers' mean at FF by 72.1 ps on average and 68.5 ps at the latest (at
        least 58)
      - run 5's final views (54.2 ps); SRAM clock buffers swapped for delay cells (-44.3 ps)
    * - ``make liberty-check``
-     - see the README (built after the sign-off run)
+     - 16 figures at each corner within 2 ps or 1%, the largest difference 1.5 ps
      - a model with one arc scaled by 1.1, a dropped hold arc, another corner's file and a missing
        file
    * - ``tests/test_model.py``
@@ -149,4 +149,4 @@ sequential models ran at about 140 cycles a second on this netlist, and the kit'
 other cell. The scan check compares 64 bits a chain to stay near ten minutes.
 
 ``signoff``'s gate-level simulation passed all twelve runs from three random starts and from all ones
-on the synthesized netlist and on run 6's final netlist.
+on the synthesized netlist and on run 7's final netlist.

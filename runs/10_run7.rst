@@ -131,3 +131,8 @@ register, +2.3 ps at FF). Clock arrivals and clock-pin slew on the final views
    * - SRAM offset at FF
      - 71.8 ps
      - 72.1 ps
+
+The SRAM offset kept 72.1 ps at FF on average and 68.5 ps at the latest SRAM (58 needed, own clock
+check). Setup into the SRAM inputs at SS keeps 26.8 ps (``u_select.u_score_sram_0`` ``ce_in``), hold at
+their inputs 31.5 ps at FF, and the worst path out of an SRAM 397 ps at SS
+(``run7_sram_paths.txt``, from ``scripts/sram_paths.tcl``).

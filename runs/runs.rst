@@ -262,3 +262,47 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,735 (53.8%)
      - ``09_signoff_run6.rst``
+   * - 7
+     - ``06a1546``
+     - clock tree
+     - leaf drivers moved to the median of their registers and stray registers to a near leaf: worst clock-pin slew at TT 46.2 ps (run 6's tree: 114.5 ps over the corners)
+     - -4.0
+     - 0.0
+     - +8.5
+     - 0 (estimate)
+     - not routed
+     - 11,690 (53.6%)
+     - ``10_run7.rst``
+   * - 7
+     - ``06a1546``
+     - global route
+     - same placement as run 6: no overflow, clock-pin slew 41.6 ps at TT, SRAM offset 77.7 ps at FF
+     - +4.8
+     - 0.0
+     - +12.0
+     - 0
+     - not routed
+     - 11,697 (53.6%)
+     - ``10_run7.rst``
+   * - 7
+     - ``06a1546``
+     - detailed route, ECO and fill
+     - routed clean in 2 h 47 min (run 6: 2 h 55 min), markers where run 6 had them; four SLVT swaps took setup from -0.6 to +6.3 ps; no hold ECO needed
+     - +6.3
+     - 0.0
+     - +2.3
+     - 0
+     - 0
+     - 11,697 (53.6%)
+     - ``10_run7.rst``
+   * - 7
+     - ``4867235`` final views
+     - sign-off, extracted
+     - SIGNOFF PASS with an empty pending list: clock-pin slew 31.9 ps at TT (run 6: 117.6 ps), IR drop 1.66%
+     - +6.7
+     - 0.0
+     - +2.3
+     - 0
+     - 0
+     - 11,697 (53.6%)
+     - ``11_signoff_run7.rst``
