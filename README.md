@@ -116,6 +116,8 @@ sign-off command that judges the design. Only a SIGNOFF PASS from `signoff` coun
 | `make outline` | the die that gives 53% utilization from the final cell area at 1.2:1 |
 | `make flow-report flow-check` | placed timing, layout picture and the floorplan check |
 | `make function` | signoff lock, design, bench, mutants and coverage |
+| `scripts/ir_layer_split.py --db DB --power TSV` | the worst static IR drop with each layer group made ideal in turn, from sign-off's final database and instance power |
+| `openroad -no_init -exit scripts/sram_paths.tcl` | worst setup and hold into the SRAM inputs and out of their outputs on the final views |
 
 Each flow stage reruns when the content of its scripts, constraints or RTL changes, not their dates.
 `FLOW_BUILD=build/NAME` runs the flow in another folder. CI places without timing to stay within its
