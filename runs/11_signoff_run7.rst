@@ -62,8 +62,21 @@ between the pads are. No grid change was made, since the drop is about half of t
 Not checked here
 ----------------
 
-The release faults (power, clock and scan checks) run only with ``--release``, which followed this
-run on the same views (see the README). The drc check ran the kit's deck on 96 of the die's 480
+The release faults (power, clock and scan checks) run only with ``--release``. The drc check ran the kit's deck on 96 of the die's 480
 windows, which sign-off draws itself. Its 52,151 markers lie in 16 rules that stock blocks break too,
 which sign-off does not judge, and they are not listed here. LVS traced the GDS's metal and vias to
 the cells' pins and extracted no device, since the kit has no LVS deck.
+
+Release run
+-----------
+
+``signoff run signoff/kpd.toml --release`` followed on the same views at commit ``227f14f``, where this
+run's record is committed. It ended in SIGNOFF PASS: 31 checks pass, and frozen, antenna and levels
+are not applicable. The faults check planted all seven faults of the own checks and each was caught::
+
+    PASS  faults       7 of 7 items passed, 2494 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kpd: 31 passed; not applicable: frozen, antenna, levels
+
+The project is over 3 GB, so the fault copies held only the built files that each fault names, and
+the power fault simulated the final netlist again in its copy. The run took 77 minutes on nine jobs.

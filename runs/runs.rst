@@ -306,3 +306,14 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,697 (53.6%)
      - ``11_signoff_run7.rst``
+   * - 7
+     - ``227f14f`` final views
+     - release sign-off
+     - ``--release`` with the record: SIGNOFF PASS, all seven faults of the own checks caught, figures within 2% of the record
+     - +6.7
+     - 0.0
+     - +2.3
+     - 0
+     - 0
+     - 11,697 (53.6%)
+     - ``11_signoff_run7.rst``

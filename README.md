@@ -27,7 +27,7 @@ final views at commit `4867235` (both modes, SS, TT and FF, extracted parasitics
 SIGNOFF PASS: 30 checks pass and frozen, antenna, levels and record are not applicable
 (`runs/11_signoff_run7.rst`, `runs/signoff.csv`). `signoff/pending` is empty. The project's own checks
 pass on the same views. Every figure below is from run 7's final views unless it names another
-source. The release run is described under Release 1.0.
+source. The release run (`--release`) also ended in SIGNOFF PASS, as described under Release 1.0.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -94,7 +94,19 @@ documents below, and the sign-off record of run 7 (`runs/11_signoff_run7.rst`, `
 Its figures come from run 7's final views, recorded at commit `227f14f`. The GDS, SPEF and the
 physical netlist are rebuilt by `make final views` and are not committed, because of their size.
 
-RELEASE_RUN_PLACEHOLDER
+`signoff run signoff/kpd.toml --release` ran on the same views at commit `227f14f`, with the record
+of the full run, and ended in SIGNOFF PASS: 31 checks pass, frozen, antenna and levels are not
+applicable, and nothing is pending. All seven faults of the project's own checks were planted and
+caught, the power, clock and scan faults among them, and the record check found every main figure
+within 2% of `runs/signoff.csv`. It took 77 minutes on nine jobs, most of it in the faults (2,494 s).
+`make signoff` rebuilds the flow from the committed files and runs `signoff` and the own checks on
+the result.
+
+Open in release 1.0: the hold-ECO stage is not shown working on a routed database, the router's time
+is not cut, and the setup, hold and port-skew margins are a few picoseconds (see Closed and open).
+
+CI (`.ci/run`) passed on commit `2c9668d` in a fresh clone with an empty environment and HOME (34
+checks, 15 minutes).
 
 ## Using it
 
