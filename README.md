@@ -106,7 +106,8 @@ Open in release 1.0: the hold-ECO stage is not shown working on a routed databas
 is not cut, and the setup, hold and port-skew margins are a few picoseconds (see Closed and open).
 
 CI (`.ci/run`) passed on commit `2c9668d` in a fresh clone with an empty environment and HOME (34
-checks, 15 minutes).
+checks, 15 minutes). The commits after it change only the README, the run records and the
+verification notes.
 
 ## Using it
 
