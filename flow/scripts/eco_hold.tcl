@@ -11,13 +11,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # A buffer goes in front of each endpoint that misses hold by less than the margin, and only the nets it
 # touches are routed again. The session runs no extraction, which would drop the router's patches, and
 # reads the parasitics that the swap session extracted from the same wires.
-# In this OpenROAD the router takes every net with a guide as one to route, so even one buffer sends it
-# through the whole block again (run 6: 607 markers by 30% of its first pass). The stage therefore
-# acts only on endpoints that fail in the flow, unless KPD_HOLD_ECO_MARGIN_PS asks for a margin.
-set hold_margin 0.0
+# The router keeps every net that still has its wires while its first three passes route the nets that
+# lost theirs; the passes after those repair markers only where they are.
+# The margin of 10 ps covers the 2.6 ps by which sign-off read hold worse than the flow on run 5's
+# final views, and leaves the rest for the chip's flat timing, where the block's clock arrives through
+# the chip's own tree. KPD_HOLD_ECO_MARGIN_PS sets another margin; 0 acts only on failing endpoints.
+set hold_margin 10e-12
 if {[info exists ::env(KPD_HOLD_ECO_MARGIN_PS)]} {
   set hold_margin [expr {$::env(KPD_HOLD_ECO_MARGIN_PS) * 1e-12}]
 }
+# A hold buffer adds up to about 30 ps at SS, so an endpoint with less setup slack than this keeps its
+# path as it is and is listed instead.
+set setup_guard 50e-12
 set hold_buffer BUFx2_ASAP7_75t_R
 set max_buffers 400
 foreach corner {ss tt ff} {
@@ -45,8 +50,21 @@ proc hold_endpoints {margin} {
   return $pins
 }
 
-set endpoints [hold_endpoints $hold_margin]
-puts "hold_eco: [llength $endpoints] endpoints under a hold margin of [expr {$hold_margin * 1e12}] ps"
+set candidates [hold_endpoints $hold_margin]
+puts "hold_eco: [llength $candidates] endpoints under a hold margin of [expr {$hold_margin * 1e12}] ps"
+set endpoints {}
+set kept {}
+foreach name $candidates {
+  set path [lindex [find_timing_paths -path_delay max -to [get_pins $name] -corner ss] 0]
+  if {$path ne "" && [get_property $path slack] < $setup_guard * 1e12} {
+    lappend kept [list $name [get_property $path slack]]
+  } else {
+    lappend endpoints $name
+  }
+}
+foreach entry $kept {
+  puts "hold_eco: [lindex $entry 0] keeps its path, with [format %.1f [lindex $entry 1]] ps of setup slack at ss"
+}
 if {[llength $endpoints] > $max_buffers} {
   puts "hold_eco: more endpoints than the $max_buffers buffers that an ECO should carry, so only the worst are taken"
   set endpoints [lrange $endpoints 0 [expr {$max_buffers - 1}]]
@@ -109,13 +127,45 @@ if {[llength $endpoints]} {
   }
 
   # ROUTE
-  detailed_route \
-    -output_drc $report_dir/hold_eco_drc.rpt \
-    -verbose 1
+  # The router can stop in its first pass on a pin without an access point (DRT-1231), on a net that
+  # the ECO did not touch. That net's wires are destroyed too and the route is run again, three times
+  # at most. Any other error stops the stage.
+  set attempt 0
+  set access_nets {}
+  while 1 {
+    incr attempt
+    set failed [catch {
+      tee -file $report_dir/hold_eco_route_$attempt.log {
+        detailed_route \
+          -output_drc $report_dir/hold_eco_drc.rpt \
+          -verbose 1
+      }
+    } message]
+    if {!$failed} break
+    set log [open $report_dir/hold_eco_route_$attempt.log]
+    set pins [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} [read $log]]
+    close $log
+    if {$pins eq "" || $attempt >= 3} {
+      error "hold_eco: detailed route stopped: $message"
+    }
+    foreach {line pin_name} $pins {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        error "hold_eco: DRT-1231 names $pin_name, which is no instance pin"
+      }
+      set net [$iterm getNet]
+      lappend access_nets [$net getName]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "hold_eco: $pin_name has no access point, so the wires of [$net getName] are destroyed too"
+    }
+  }
   set report [open $report_dir/hold_eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
-  puts "hold_eco: $violations violations after routing"
+  puts "hold_eco: $violations violations after routing, in $attempt route runs"
 
   # FILL
   set fill_cells {}
@@ -131,7 +181,14 @@ if {[llength $endpoints]} {
 
 set summary [open $report_dir/hold_eco_summary.txt w]
 puts $summary "hold_margin_ps [expr {$hold_margin * 1e12}]"
-puts $summary "endpoints [llength $endpoints]"
+puts $summary "setup_guard_ps [expr {$setup_guard * 1e12}]"
+puts $summary "endpoints_under_margin [llength $candidates]"
+puts $summary "endpoints_kept_for_setup [llength $kept]"
 puts $summary "buffers [llength $new_insts]"
+if {[llength $new_insts]} {
+  puts $summary "route_runs $attempt"
+  puts $summary "access_point_nets [llength [lsort -unique $access_nets]]"
+  puts $summary "drc_violations $violations"
+}
 close $summary
 write_db $db_dir/5_5_hold.odb
