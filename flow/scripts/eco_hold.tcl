@@ -8,21 +8,28 @@ source flow/scripts/clock_report.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # HOLD ECO ON THE ROUTED DATABASE
-# A buffer goes in front of each endpoint that misses hold by less than the margin, and only the nets it
-# touches are routed again. The session runs no extraction, which would drop the router's patches, and
-# reads the parasitics that the swap session extracted from the same wires.
-# The router keeps every net that still has its wires while its first three passes route the nets that
-# lost theirs; the passes after those repair markers only where they are.
-# The margin of 10 ps covers the 2.6 ps by which sign-off read hold worse than the flow on run 5's
+# The stage works in two steps. First, each LVT or SLVT cell on the path of an endpoint whose hold slack
+# lies under the swap margin goes to its RVT twin. The twins share footprint and pins, so no wire moves,
+# the router's patches stay, and the parasitics that the swap session extracted from the same wires
+# still hold: the session runs no extraction. Second, a buffer goes in front of each endpoint that still
+# misses hold by less than the buffer margin, and the nets it touches are routed again.
+# The swap margin of 10 ps covers the 2.6 ps by which sign-off read hold worse than the flow on run 5's
 # final views, and leaves the rest for the chip's flat timing, where the block's clock arrives through
-# the chip's own tree. KPD_HOLD_ECO_MARGIN_PS sets another margin; 0 acts only on failing endpoints.
+# the chip's own tree. KPD_HOLD_ECO_MARGIN_PS sets another.
+# The buffer margin is 0 ps, so buffers go only to failing endpoints: on run 7's routed database the
+# router took 35 to 37 minutes a pass for 28 buffers and stopped twice on pins without an access point
+# (runs/12_run8.rst). KPD_HOLD_ECO_BUFFER_MARGIN_PS sets another.
 set hold_margin 10e-12
 if {[info exists ::env(KPD_HOLD_ECO_MARGIN_PS)]} {
   set hold_margin [expr {$::env(KPD_HOLD_ECO_MARGIN_PS) * 1e-12}]
 }
-# A hold buffer adds up to about 30 ps at SS, so an endpoint with less setup slack than this keeps its
-# path as it is and is listed instead.
-set setup_guard 50e-12
+set buffer_margin 0.0
+if {[info exists ::env(KPD_HOLD_ECO_BUFFER_MARGIN_PS)]} {
+  set buffer_margin [expr {$::env(KPD_HOLD_ECO_BUFFER_MARGIN_PS) * 1e-12}]
+}
+# An RVT twin adds up to about 10 ps at SS and a hold buffer about 30 ps, so a cell or an endpoint with
+# less setup slack than this keeps its path as it is and is listed instead.
+set setup_guard 40e-12
 set hold_buffer BUFx2_ASAP7_75t_R
 set max_buffers 400
 foreach corner {ss tt ff} {
@@ -50,8 +57,68 @@ proc hold_endpoints {margin} {
   return $pins
 }
 
-set candidates [hold_endpoints $hold_margin]
-puts "hold_eco: [llength $candidates] endpoints under a hold margin of [expr {$hold_margin * 1e12}] ps"
+proc worst_hold_ps {} {
+  set path [lindex [find_timing_paths -path_delay min -sort_by_slack] 0]
+  return [format %.2f [get_property $path slack]]
+}
+
+# THRESHOLD SWAPS
+# The cells of each path, the launching register among them, are collected first, since a timing
+# query after a swap invalidates the paths found before it. A cell is swapped only if the worst setup
+# path through its output at SS keeps the guard.
+set hold_before [worst_hold_ps]
+set swap_endpoints [hold_endpoints $hold_margin]
+puts "hold_eco: [llength $swap_endpoints] endpoints under a hold margin of [expr {$hold_margin * 1e12}] ps, worst $hold_before ps"
+set path_cells {}
+foreach name $swap_endpoints {
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins $name]] 0]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {_ASAP7_75t_(L|SL)$} [get_property $cell ref_name]]} {
+      lappend path_cells [get_full_name $cell]
+    }
+  }
+}
+set swaps {}
+set swaps_kept {}
+foreach name [lsort -unique $path_cells] {
+  set cell [get_cells $name]
+  set master_name [get_property $cell ref_name]
+  regsub {_ASAP7_75t_(L|SL)$} $master_name {_ASAP7_75t_R} twin_name
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    error "hold_eco: $master_name has no RVT twin"
+  }
+  set worst_setup 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set path [lindex [find_timing_paths -path_delay max -through $pin -corner ss] 0]
+    if {$path ne ""} {
+      set worst_setup [expr {min($worst_setup, [get_property $path slack])}]
+    }
+  }
+  if {$worst_setup < $setup_guard * 1e12} {
+    lappend swaps_kept [list $name $worst_setup]
+    continue
+  }
+  [sta::sta_to_db_inst $cell] swapMaster $twin
+  lappend swaps [list $name $master_name $twin_name]
+}
+set hold_after_swaps [worst_hold_ps]
+puts "hold_eco: [llength $swaps] cells swapped to RVT, worst hold $hold_before ps before and $hold_after_swaps ps after"
+foreach entry $swaps_kept {
+  puts "hold_eco: [lindex $entry 0] keeps its threshold, with [format %.1f [lindex $entry 1]] ps of setup slack at ss"
+}
+set list [open $report_dir/hold_eco_swaps.txt w]
+foreach entry $swaps {
+  puts $list [join $entry " "]
+}
+close $list
+report_stage_timing hold_eco_swaps
+
+set candidates [hold_endpoints $buffer_margin]
+puts "hold_eco: [llength $candidates] endpoints under a buffer margin of [expr {$buffer_margin * 1e12}] ps"
 set endpoints {}
 set kept {}
 foreach name $candidates {
@@ -180,9 +247,15 @@ if {[llength $endpoints]} {
 }
 
 set summary [open $report_dir/hold_eco_summary.txt w]
-puts $summary "hold_margin_ps [expr {$hold_margin * 1e12}]"
+puts $summary "swap_margin_ps [expr {$hold_margin * 1e12}]"
+puts $summary "buffer_margin_ps [expr {$buffer_margin * 1e12}]"
 puts $summary "setup_guard_ps [expr {$setup_guard * 1e12}]"
-puts $summary "endpoints_under_margin [llength $candidates]"
+puts $summary "worst_hold_before_ps $hold_before"
+puts $summary "endpoints_under_swap_margin [llength $swap_endpoints]"
+puts $summary "rvt_swaps [llength $swaps]"
+puts $summary "cells_kept_for_setup [llength $swaps_kept]"
+puts $summary "worst_hold_after_swaps_ps $hold_after_swaps"
+puts $summary "endpoints_under_buffer_margin [llength $candidates]"
 puts $summary "endpoints_kept_for_setup [llength $kept]"
 puts $summary "buffers [llength $new_insts]"
 if {[llength $new_insts]} {
