@@ -317,3 +317,36 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,697 (53.6%)
      - ``11_signoff_run7.rst``
+   * - 8 (trial)
+     - ``f97a3af``
+     - hold ECO with buffers, stopped
+     - 28 hold buffers on run 7's routed database with an incremental route: each pass took 35 to 37 min, 2,993 markers after pass 1, DRT-1231 stopped it twice; stopped after 2 h 11 min
+     - +6.3
+     - 0.0
+     - +2.3
+     - 0
+     - 2,993 (router)
+     - 11,697 (53.6%)
+     - ``12_run8.rst``
+   * - 8
+     - ``d68b283``
+     - hold ECO with threshold swaps, final views
+     - 24 cells on the hold paths under 10 ps swapped to their RVT twins, no wire moved: hold at FF from +2.3 to +7.7 ps, setup unchanged
+     - +6.3
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 11,697 (53.6%)
+     - ``12_run8.rst``
+   * - 8
+     - ``614fc9f`` final views
+     - sign-off, extracted
+     - SIGNOFF PASS with an empty pending list; hold at FF +10.0 ps (run 7: +2.3 ps), every other figure as in run 7
+     - +6.7
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 11,697 (53.6%)
+     - ``13_signoff_run8.rst``

@@ -9,7 +9,7 @@ kpd,die_area_um2,47904
 kpd,die_aspect,1.2
 kpd,excepted_endpoints,4
 kpd,exceptions,3
-kpd,hold_slack_ns,0.002309
+kpd,hold_slack_ns,0.009978
 kpd,max_delays_ns,11
 kpd,period_ns,1
 kpd,power_mw,40.6144
