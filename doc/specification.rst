@@ -286,7 +286,10 @@ Timing
 
 The constraints are in ps and fF, with 5% derates on cells and nets, 10% on the SRAMs (which have a
 typical view only), 30 ps setup and 8 ps hold uncertainty. Hold is checked at TT and FF as well as
-SS.
+SS. The flow repairs hold with a 12 ps margin at global route. On the routed database the hold ECO
+aims at 10 ps: it swaps the LVT and SLVT cells of each path below that to their RVT twins, which moves
+no wire, wherever the setup path through the cell keeps 40 ps, and adds buffers only for paths that
+still fail.
 
 .. list-table::
    :header-rows: 1

@@ -77,8 +77,8 @@ Own checks
 ----------
 
 Each check below is the project's own, covers something that ``signoff`` does not measure, and was
-seen to fail once on a bad input. The figures are from run 7's final views (flow of commit
-``06a1546``). The checks that confirm a figure of the requirements also have a fault in
+seen to fail once on a bad input. The figures are from run 8's final views (flow of commit
+``06a1546``, hold ECO of ``d68b283``). The checks that confirm a figure of the requirements also have a fault in
 ``signoff/kpd.toml`` (``tests/faults``), which ``signoff``'s faults check plants in a copy of the
 project. On run 7 the release run (``--release``) planted all seven, the power, clock and scan faults
 among them, and caught each.
@@ -88,7 +88,7 @@ among them, and caught each.
    :widths: 24 30 46
 
    * - Check
-     - Run 7 final views
+     - Run 8 final views
      - Seen failing on
    * - ``scripts/check_constraints.tcl``
      - pass (CI placement)
@@ -101,7 +101,7 @@ among them, and caught each.
        a copy with 10% of the gate area removed (48.4%)
    * - ``make latency-check``
      - worst band 1,533 cycles (workload), 1,476 (gaps), 1,427 (settings), 1,027 (half load) on the
-       RTL and on run 7's final netlist; the stall case reported apart
+       RTL and on run 8's final netlist; the stall case reported apart
      - an event log with one band's records held back (2,049 cycles), a band without its records, and
        truncated, empty, unparsed and absent logs (``make latency-check-bad``)
    * - ``make scan-check``
@@ -149,4 +149,4 @@ sequential models ran at about 140 cycles a second on this netlist, and the kit'
 other cell. The scan check compares 64 bits a chain to stay near ten minutes.
 
 ``signoff``'s gate-level simulation passed all twelve runs from three random starts and from all ones
-on the synthesized netlist and on run 7's final netlist.
+on the synthesized netlist and on run 8's final netlist.
