@@ -44,3 +44,15 @@ The release faults (power, clock and scan checks) run only with ``--release``. T
 kit's deck on 96 of the die's 480 windows, which sign-off draws itself. Its 52,151 markers lie in 16
 rules that stock blocks break too, which sign-off does not judge. LVS traced the GDS's metal and vias
 to the cells' pins and extracted no device, since the kit has no LVS deck.
+
+Release run
+-----------
+
+``signoff run signoff/kpd.toml --release`` followed on the same views at commit ``c9487cd``, where this
+run's record is committed, on twelve jobs in 78 minutes. It ended in SIGNOFF PASS: 31 checks pass, and
+frozen, antenna and levels are not applicable. The faults check planted all seven faults of the own
+checks and each was caught::
+
+    PASS  faults       7 of 7 items passed, 2808 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kpd: 31 passed; not applicable: frozen, antenna, levels

@@ -350,3 +350,14 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,697 (53.6%)
      - ``13_signoff_run8.rst``
+   * - 8
+     - ``c9487cd`` final views
+     - release sign-off
+     - ``--release`` with the record: SIGNOFF PASS, all seven faults of the own checks caught, figures within 2% of the record
+     - +6.7
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 11,697 (53.6%)
+     - ``13_signoff_run8.rst``

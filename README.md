@@ -95,27 +95,34 @@ Open:
 - Sign-off's DRC ran the kit's deck on 96 of the die's 480 windows, which it draws itself, and does
   not judge the 16 rules that stock blocks break too.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 holds the frozen RTL (commit `e45c459`), the flow and constraints that build run 7's
-final views from it (`06a1546`), the committed hand-off views and power reports in `views/`, the
-documents below, and the sign-off record of run 7 (`runs/11_signoff_run7.rst`, `runs/signoff.csv`).
-Its figures come from run 7's final views, recorded at commit `227f14f`. The GDS, SPEF and the
-physical netlist are rebuilt by `make final views` and are not committed, because of their size.
+Release 1.1 holds the frozen RTL (commit `e45c459`), the flow and constraints that build run 7's
+routed database from it (`06a1546`), the hold ECO that makes run 8 from that database (`d68b283`), the
+committed hand-off views and power reports in `views/` (`614fc9f`), the documents below, and the
+sign-off record of run 8 (`runs/13_signoff_run8.rst`, `runs/signoff.csv`, recorded at `c9487cd`). The
+GDS, SPEF and the physical netlist are rebuilt by `make final views` and are not committed, because of
+their size.
 
-`signoff run signoff/kpd.toml --release` ran on the same views at commit `227f14f`, with the record
-of the full run, and ended in SIGNOFF PASS: 31 checks pass, frozen, antenna and levels are not
+`signoff run signoff/kpd.toml --release` ran on run 8's final views at commit `c9487cd`, with the
+record of the full run, and ended in SIGNOFF PASS: 31 checks pass, frozen, antenna and levels are not
 applicable, and nothing is pending. All seven faults of the project's own checks were planted and
 caught, the power, clock and scan faults among them, and the record check found every main figure
-within 2% of `runs/signoff.csv`. It took 77 minutes on nine jobs, most of it in the faults (2,494 s).
-`make signoff` rebuilds the flow from the committed files and runs `signoff` and the own checks on
-the result.
+within 2% of `runs/signoff.csv`. It took 78 minutes on twelve jobs, most of it in the faults
+(2,808 s). `make signoff` rebuilds the flow from the committed files and runs `signoff` and the own
+checks on the result.
 
-Open in release 1.0: the hold-ECO stage is not shown working on a routed database, the router's time
-is not cut, and the setup, hold and port-skew margins are a few picoseconds (see Closed and open).
+Against release 1.0 (run 7, recorded at `227f14f`), release 1.1 changes 24 cells to their RVT twins
+on the hold paths, which moves hold at FF from +2.3 to +10.0 ps. The pins, the abstract, the power
+figures and every other sign-off figure are unchanged; the netlist names the 24 new masters, and
+the timing models' setup figures move by about 0.1 ps.
 
-CI (`.ci/run`) passed on commit `2c9668d` in a fresh clone with an empty environment and HOME (34
-checks, 15 minutes). The commits after it change only the README, the run records and the
+Open in release 1.1: the hold ECO's buffer step has not finished a route on a routed database, the
+router's time is not cut, and the setup and port-skew margins are a few picoseconds (see Closed and
+open).
+
+CI (`.ci/run`) passed on commit `16a0be3` in a fresh clone with an empty environment and HOME (34
+checks, 18 minutes). The commits after it change only the README, the run records and the
 verification notes.
 
 ## Using it
