@@ -62,9 +62,9 @@ The third route started, and the run was stopped 2 h 11 min after it began, with
 36.2 GB. Three findings decided the next step:
 
 - Each incremental pass took 35 to 37 minutes, about as long as a full pass of run 7's route (37.9
-  minutes for pass 0), though it routed only 56 nets. The time of a pass on this block goes to the
-  router's work in each tile, not to the wires that it lays. This is also the cause that the router
-  time item still has to remove.
+  minutes for pass 0), though it routed only 56 nets. This points to the router's work in each tile,
+  rather than to the wires that it lays, as the cost of a pass on this block; no profile was taken.
+  The router time item has to remove that cost.
 - The router's first three passes keep every net that still has wires, so the 2,945 spacing markers
   on M1 and M2, which run 7's route did not leave, could be repaired only in the later passes. Where
   they came from was not found: the run was stopped before the router wrote its marker report.

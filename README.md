@@ -85,10 +85,11 @@ Open:
   a routed database. Run 8's trial with 28 buffers took 35 to 37 minutes a router pass, as long as a
   full pass, left about 3,000 spacing markers on M1 and M2 that the first passes keep, stopped twice
   on pins without an access point (DRT-1231), and was stopped after 2 h 11 min. The step now acts
-  only on failing endpoints, and an ECO that adds cells costs about a full detailed route.
+  only on failing endpoints, and an ECO that adds cells costs about a full detailed route. Holding
+  the kept nets as special wires and routing only the changed nets was not tried.
 - Detailed routing takes 2 h 47 min, most of it in three full passes, and no change to its time has
-  been tried. Run 8's trial shows that a pass costs the same with almost nothing to route, so the
-  time goes to the router's work in each tile, not to the markers. A pass from synthesis to final
+  been tried. In run 8's trial a pass cost about the same with almost nothing to route, which points
+  to the router's work in each tile rather than to the markers; no profile was taken. A pass from synthesis to final
   views and a full sign-off run take about 4.6 h together (run 6's placement stages and run 7's later
   ones), which fits a working session.
 - Two margins are thin: 6.7 ps of setup at SS and 3.6 ps of port skew.
