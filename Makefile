@@ -115,11 +115,39 @@ $(FLOW_DB)/5_4_eco.odb: $(FLOW_DB)/5_3_route.odb $(call stamp,eco)
 	test $${PIPESTATUS[0]} -eq 0 && test -e $(FLOW_BUILD)/report/eco_swaps.txt
 	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/eco_apply.tcl)
 
-# Hold buffers on the routed database, with only the nets they touch routed again. With no endpoint under
-# the margin the database passes through unchanged.
-$(eval $(call stamp_rule,hold_eco,$(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
+# Hold ECO on the routed database: threshold swaps, then buffers with only the nets they touch routed
+# again. With buffers, eco_hold.tcl writes 5_5_hold_placed.odb, eco_route.py routes the listed nets with
+# every other net held and writes 5_5_hold_routed.odb, and eco_hold_finish.tcl fills the rows. With none,
+# eco_hold.tcl writes 5_5_hold.odb itself.
+$(eval $(call stamp_rule,hold_eco,$(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_route.py $(FLOW_SCRIPTS)/eco_hold_finish.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
 $(FLOW_DB)/5_5_hold.odb: $(FLOW_DB)/5_4_eco.odb $(call stamp,hold_eco)
-	$(call OPENROAD_STAGE,$(FLOW_SCRIPTS)/eco_hold.tcl)
+	rm -f $@ $(FLOW_DB)/5_5_hold_placed.odb $(FLOW_DB)/5_5_hold_routed.odb
+	mkdir -p $(FLOW_DB) $(FLOW_LOG) $(FLOW_BUILD)/report
+	/usr/bin/time -f 'eco_hold.tcl: %e s, %M kB' openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/eco_hold.tcl 2>&1 | tee $(FLOW_LOG)/5_5_hold.log; \
+	test $${PIPESTATUS[0]} -eq 0
+	if test -e $(FLOW_DB)/5_5_hold_placed.odb; then \
+	  /usr/bin/time -f 'eco_route.py: %e s, %M kB' openroad -python -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/eco_route.py 2>&1 | tee $(FLOW_LOG)/5_5_hold_route.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  /usr/bin/time -f 'eco_hold_finish.tcl: %e s, %M kB' openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/eco_hold_finish.tcl 2>&1 | tee $(FLOW_LOG)/5_5_hold_finish.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	fi
+	test -s $@
+
+# The route session's comparison of the held nets, seen to fail: it is given a copy of the stage's input
+# in which one held net has lost its wire.
+.PHONY: hold-eco-bad
+HOLD_ECO_BAD := $(FLOW_BUILD)/hold_eco_bad
+hold-eco-bad: $(FLOW_DB)/5_5_hold.odb
+	test -s $(FLOW_DB)/5_5_hold_placed.odb
+	rm -rf $(HOLD_ECO_BAD) && mkdir -p $(HOLD_ECO_BAD)/db $(HOLD_ECO_BAD)/report
+	cp $(FLOW_DB)/5_5_hold_placed.odb $(HOLD_ECO_BAD)/db/
+	cp $(FLOW_BUILD)/report/hold_eco_nets.txt $(FLOW_BUILD)/report/hold_eco.guide $(FLOW_BUILD)/report/hold_eco_placed.def $(HOLD_ECO_BAD)/report/
+	KPD_BAD_SOURCE=$(FLOW_DB)/5_4_eco.odb KPD_BAD_TARGET=$(HOLD_ECO_BAD)/db/5_4_eco.odb KPD_BAD_NETS=$(FLOW_BUILD)/report/hold_eco_nets.txt \
+	  openroad -python -exit $(FLOW_SCRIPTS)/eco_hold_bad.py
+	if KPD_BUILD=$(HOLD_ECO_BAD) openroad -python -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/eco_route.py > $(HOLD_ECO_BAD)/route.log 2>&1; then \
+	  echo "hold-eco-bad: the route session passed a changed held net"; exit 1; fi
+	grep "held nets differ from the stage's input" $(HOLD_ECO_BAD)/route.log
+	@echo "hold-eco-bad: the route session failed on the changed held net, as it should"
 
 $(eval $(call stamp_rule,final,$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/clock_report.tcl $(FLOW_SETUP)))
 $(FLOW_FINAL)/kpd.odb: $(FLOW_DB)/5_5_hold.odb $(call stamp,final)

@@ -16,14 +16,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # The swap margin of 10 ps covers the 2.6 ps by which sign-off read hold worse than the flow on run 5's
 # final views, and leaves the rest for the chip's flat timing, where the block's clock arrives through
 # the chip's own tree. KPD_HOLD_ECO_MARGIN_PS sets another.
-# The buffer margin is 0 ps, so buffers go only to failing endpoints: on run 7's routed database the
-# router took 35 to 37 minutes a pass for 28 buffers and stopped twice on pins without an access point
-# (runs/12_run8.rst). KPD_HOLD_ECO_BUFFER_MARGIN_PS sets another.
+# The buffer margin is the swap margin, 10 ps, so every endpoint that the swaps leave under it gets a
+# buffer. The buffers' nets are routed in a session of their own with every other net held as special
+# wires (eco_route.py): with all nets loaded, the router took 35 to 37 minutes a pass on run 7's routed
+# database for 28 buffers and stopped twice on pins without an access point (runs/12_run8.rst).
+# KPD_HOLD_ECO_BUFFER_MARGIN_PS sets another margin.
 set hold_margin 10e-12
 if {[info exists ::env(KPD_HOLD_ECO_MARGIN_PS)]} {
   set hold_margin [expr {$::env(KPD_HOLD_ECO_MARGIN_PS) * 1e-12}]
 }
-set buffer_margin 0.0
+set buffer_margin 10e-12
 if {[info exists ::env(KPD_HOLD_ECO_BUFFER_MARGIN_PS)]} {
   set buffer_margin [expr {$::env(KPD_HOLD_ECO_BUFFER_MARGIN_PS) * 1e-12}]
 }
@@ -193,57 +195,22 @@ if {[llength $endpoints]} {
     error "hold_eco: $unrouted nets lost their wires, so the router would lay the block again"
   }
 
-  # ROUTE
-  # The router can stop in its first pass on a pin without an access point (DRT-1231), on a net that
-  # the ECO did not touch. That net's wires are destroyed too and the route is run again, three times
-  # at most. Any other error stops the stage.
-  set attempt 0
-  set access_nets {}
-  while 1 {
-    incr attempt
-    set failed [catch {
-      tee -file $report_dir/hold_eco_route_$attempt.log {
-        detailed_route \
-          -output_drc $report_dir/hold_eco_drc.rpt \
-          -verbose 1
-      }
-    } message]
-    if {!$failed} break
-    set log [open $report_dir/hold_eco_route_$attempt.log]
-    set pins [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} [read $log]]
-    close $log
-    if {$pins eq "" || $attempt >= 3} {
-      error "hold_eco: detailed route stopped: $message"
-    }
-    foreach {line pin_name} $pins {
-      set iterm [$block findITerm $pin_name]
-      if {$iterm eq "NULL"} {
-        error "hold_eco: DRT-1231 names $pin_name, which is no instance pin"
-      }
-      set net [$iterm getNet]
-      lappend access_nets [$net getName]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "hold_eco: $pin_name has no access point, so the wires of [$net getName] are destroyed too"
+  # HAND-OFF TO THE ROUTE SESSION
+  # The nets to route are those that lost their wires: the split nets and the buffers' new nets. The
+  # route session (eco_route.py) reads the DEF, holds every other net as special wires, routes these
+  # with the guides of the incremental global route above, and copies their wires into this database.
+  # eco_hold_finish.tcl then fills the rows again.
+  set nets_file [open $report_dir/hold_eco_nets.txt w]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      puts $nets_file [$net getName]
     }
   }
-  set report [open $report_dir/hold_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  puts "hold_eco: $violations violations after routing, in $attempt route runs"
-
-  # FILL
-  set fill_cells {}
-  foreach vt {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-      lappend fill_cells ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
+  close $nets_file
+  write_guides $report_dir/hold_eco.guide
+  write_def $report_dir/hold_eco_placed.def
 }
 
 set summary [open $report_dir/hold_eco_summary.txt w]
@@ -258,10 +225,9 @@ puts $summary "worst_hold_after_swaps_ps $hold_after_swaps"
 puts $summary "endpoints_under_buffer_margin [llength $candidates]"
 puts $summary "endpoints_kept_for_setup [llength $kept]"
 puts $summary "buffers [llength $new_insts]"
-if {[llength $new_insts]} {
-  puts $summary "route_runs $attempt"
-  puts $summary "access_point_nets [llength [lsort -unique $access_nets]]"
-  puts $summary "drc_violations $violations"
-}
 close $summary
-write_db $db_dir/5_5_hold.odb
+if {[llength $new_insts]} {
+  write_db $db_dir/5_5_hold_placed.odb
+} else {
+  write_db $db_dir/5_5_hold.odb
+}
