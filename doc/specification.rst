@@ -288,8 +288,9 @@ The constraints are in ps and fF, with 5% derates on cells and nets, 10% on the 
 typical view only), 30 ps setup and 8 ps hold uncertainty. Hold is checked at TT and FF as well as
 SS. The flow repairs hold with a 12 ps margin at global route. On the routed database the hold ECO
 aims at 10 ps: it swaps the LVT and SLVT cells of each path below that to their RVT twins, which moves
-no wire, wherever the setup path through the cell keeps 40 ps, and adds buffers only for paths that
-still fail.
+no wire, wherever the setup path through the cell keeps 40 ps, and then puts a buffer in front of
+each endpoint still below 10 ps whose setup keeps 40 ps. The buffers' nets are routed with every
+other net held as it was, patches included.
 
 .. list-table::
    :header-rows: 1

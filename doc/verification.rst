@@ -132,6 +132,10 @@ clock and scan faults among them, and caught each.
      - 16 figures at each corner within 2 ps or 1%, the largest difference 1.5 ps
      - a model with one arc scaled by 1.1, a dropped hold arc, another corner's file and a missing
        file
+   * - ``flow/scripts/eco_route.py``, the hold ECO's route session
+     - 4 nets routed with no marker; all 76,415 held nets unchanged against ``5_4_eco.odb``, opcode by
+       opcode (run 9)
+     - a copy of ``5_4_eco.odb`` in which one held net has lost its wire (``make hold-eco-bad``)
    * - ``tests/test_model.py``
      - 87 tests pass
      - broken variants of the model, corrupted table entries

@@ -1,0 +1,97 @@
+Run 9: hold buffers on the routed database, with every other net held
+=====================================================================
+
+Run 9 keeps run 7's routed database (``5_4_eco.odb``) and runs the hold-ECO stage of commit
+``e59c811`` on it: the threshold swaps of run 8, then hold buffers on the endpoints that the swaps
+leave under 10 ps, with only the buffers' nets routed again. It shows the stage's buffer step working
+on a routed database with the router's patches kept, which run 8's trial did not reach. It ran on
+this machine with 14 threads and nothing else heavy beside it.
+
+Cause
+-----
+
+Run 8's trial (``runs/12_run8.rst``) put 28 buffers on the same database and ran ``detailed_route``
+with every net loaded. Each pass took 35 to 37 minutes, about 3,000 spacing markers on M1 and M2
+appeared on kept nets, and DRT-1231 stopped the route twice on nets that had not been touched; it
+was stopped after 2 h 11 min. Reading the router's database interface (``io::Writer::updateDb``)
+showed why a kept net is never safe there: at the end of a run the router destroys the wire of every
+regular net whose wire is not of type FIXED and writes it again from its own copy, and in its first
+passes it works every tile of the die even when only a few nets lack wires. Its interface skips only
+special nets: it reads their special wires as fixed shapes and neither routes nor rewrites them.
+
+Change
+------
+
+``eco_hold.tcl`` places the buffers as before (every other cell locked), destroys the split nets'
+wires, runs ``global_route -start_incremental`` / ``-end_incremental``, and then writes the list of
+nets without wires, the global-route guides, a DEF and ``5_5_hold_placed.odb``. A new session,
+``eco_route.py``, reads the DEF and turns every other routed net into a special net whose special
+boxes are its wire's shapes: segments and vias through OpenDB's path iterator, and the router's patch
+rectangles from the wire's opcodes, since this OpenDB's iterator skips them and its decoder's
+``getRect`` has no Python binding. It reads the listed nets' guides, runs ``detailed_route`` and
+appends the new wires to those nets in a fresh copy of ``5_5_hold_placed.odb``, to which nothing else
+is written. It then compares every held net's wire with ``5_4_eco.odb`` opcode by opcode and fails on
+any difference. ``eco_hold_finish.tcl`` fills the rows, checks placement and antennas and writes
+``5_5_hold.odb``. The buffer margin is now the swap margin, 10 ps.
+
+``make hold-eco-bad`` gives the route session a copy of ``5_4_eco.odb`` in which one held net
+(``_000000_``) has lost its wire; the session failed on it as it should
+(``eco_route: 1 held nets differ from the stage's input``).
+
+Result
+------
+
+A trial in a separate build folder and the production stage (``make final``, commit ``e59c811``)
+gave the same result::
+
+    hold_eco: 28 endpoints under a hold margin of 10.0 ps, worst 2.31 ps
+    hold_eco: 24 cells swapped to RVT, worst hold 2.31 ps before and 7.68 ps after
+    hold_eco: 2 endpoints under a buffer margin of 10.0 ps
+    hold_eco: 2 buffers, 2 split nets, 2 wires destroyed, 4 nets to route
+    eco_route: 76415 nets held as special wires (619294 segments, 789610 vias, 128875 patches), 4 nets to route, 42 s
+    eco_route: 4 nets routed in 63 s with 0 violations; 76415 held nets unchanged against 5_4_eco.odb
+    hold_eco: 0 nets break the antenna rules after the route
+
+The router's passes took seconds (pass 0 in 25 s on the trial), with 2.2 GB of memory, against 35
+minutes and 32 GB a pass in run 8's trial. The stage took 6 min 10 s in all: 198 s for the swaps,
+placement and hand-off, 131 s for the route session and 42 s to fill. The two buffers
+(``BUFx2_ASAP7_75t_R``) went in front of ``u_descriptor.u_sampler.corner[775]/SI``, the endpoint of
+run 8's worst sign-off hold path from ``scan_in[7]``, and of one ``u_select`` endpoint fed by
+``u_select.buffer_head[36]``.
+
+.. list-table:: Final views in the flow, run 8 against run 9 (extracted parasitics, ``final.tcl``)
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+     - Run 9
+   * - setup WNS at SS
+     - +6.3 ps
+     - +6.3 ps
+   * - hold WNS at SS / TT / FF
+     - +19.9 / +13.8 / +7.7 ps
+     - +19.9 / +13.8 / +10.1 ps
+   * - worst clock-pin slew at TT
+     - 34.5 ps
+     - 34.5 ps
+   * - register skew at SS / FF
+     - 91.8 / 51.0 ps
+     - 91.8 / 51.0 ps
+   * - SRAM offset at FF
+     - 72.1 ps
+     - 72.1 ps
+
+The worst hold path at FF in the flow is now ``u_softmax.work[180]`` to
+``u_softmax.g_entry[58].value[4]/SI``, 10.1 ps (``run9_final_hold_ff.txt``). The worst setup path at
+SS is run 8's, 6.3 ps (``run9_final_setup_ss.txt``), and the clock report is run 8's
+(``run9_final_clock.txt``). The SRAM paths are run 8's to the tenth of a picosecond
+(``run9_sram_paths.txt``: 26.8 ps setup at SS into ``u_select.u_score_sram_0`` ``ce_in``, 31.5 ps
+hold at FF).
+
+Limits
+------
+
+The held nets are obstacles to the router, so it cannot move a kept wire to make room: an ECO in a
+full region routes around it or fails with markers, and the stage then stops. Two buffers do not
+show how many changed nets one session takes before that happens. The stage runs the swaps and the
+buffer search once and does not look again.
