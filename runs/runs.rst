@@ -361,3 +361,25 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,697 (53.6%)
      - ``13_signoff_run8.rst``
+   * - 9
+     - ``e59c811``
+     - hold ECO with buffers, route session with the other nets held, final views
+     - the 24 swaps of run 8, then buffers on the two endpoints still under 10 ps; the four changed nets routed in 63 s with every other net held as special wires, all 76,415 held nets unchanged: hold at FF +10.1 ps in the flow, setup unchanged, stage 6 min
+     - +6.3
+     - 0.0
+     - +10.1
+     - 0
+     - 0
+     - 11,697 (53.6%)
+     - ``14_run9.rst``
+   * - 9
+     - ``297bb35`` final views
+     - sign-off, extracted
+     - SIGNOFF PASS with an empty pending list; hold at FF +10.05 ps on a softmax scan link (run 8: +10.0 ps from ``scan_in[7]``, now buffered), every other figure as in run 8
+     - +6.7
+     - 0.0
+     - +10.1
+     - 0
+     - 0
+     - 11,697 (53.6%)
+     - ``14_run9.rst``
