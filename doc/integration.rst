@@ -3,8 +3,9 @@ Buckram-KPD integration
 
 Buckram-KPD is placed on the chip as one flat ASAP7 hard macro with nine fakeram7_256x256 SRAMs
 inside, clocked at 1.0 GHz at the SS corner. Its outline, fixed at RTL freeze, is 239.760 x 199.800 um.
-Run 8 is the source of every measured figure below: the routed database of run 7, the second full
-pass on that outline, with the hold ECO's 24 threshold swaps, which moved no cell or wire. The NPU's features arrive on the west edge, keypoint records leave for
+Run 9 is the source of every measured figure below: the routed database of run 7, the second full
+pass on that outline, with the hold ECO's 24 threshold swaps and two hold buffers, whose nets alone
+were routed again. The NPU's features arrive on the west edge, keypoint records leave for
 the DSP on the east edge, and clock, reset and scan come in on the south edge. The north edge has no
 pins.
 
@@ -157,8 +158,8 @@ Clock
 
 The tree runs from the ``clk`` pin through a coarse clock gate for each unit and fine gates below it,
 in BUFx12 and BUFx8 LVT buffers. To the chip, ``clk`` is one sink whose insertion delay is the
-registers' mean arrival. Run 8's final views (flow of commit ``06a1546`` and the hold ECO of
-``d68b283``, extracted) give the following.
+registers' mean arrival. Run 9's final views (flow of commit ``06a1546`` and the hold ECO of
+``e59c811``, extracted) give the following.
 
 =========== ========= ========= ========= ========== ==========
 Corner      Minimum   Mean      Maximum   Skew       SRAM mean
@@ -172,9 +173,9 @@ The first four columns are the 13,331 register clock pins and the last is the me
 clock pins, which lead the registers by 72.1 ps at FF so that their inputs meet the SRAMs' 50 ps hold.
 Because the port budgets count from the register mean, the chip's flops at our ports must be clocked
 at that mean. The chip's tree must therefore deliver ``clk`` to our pin ahead of its own sinks by the
-mean of each corner, 494.2 ps at SS, 362.4 ps at TT and 289.5 ps at FF in run 8.
+mean of each corner, 494.2 ps at SS, 362.4 ps at TT and 289.5 ps at FF in run 9.
 
-Sign-off's clock check passes on run 8. The worst clock-pin slew at TT is 34.5 ps in the flow's
+Sign-off's clock check passes on run 9. The worst clock-pin slew at TT is 34.5 ps in the flow's
 report, against sign-off's 60 ps.
 
 Reset
@@ -212,7 +213,7 @@ reset therefore arrives as data beats outside a packet, which are dropped and se
 error flag (flag 3) of the next frame.
 
 The testbench holds ``rst_n`` low for 6 to 13 edges, and a shorter reset is not verified. We ask for
-at least six ``clk`` edges with ``rst_n`` low. On run 8's final netlist the four-state run found no
+at least six ``clk`` edges with ``rst_n`` low. On run 9's final netlist the four-state run found no
 unknown ``s_axis_tready``, ``m_axis_tvalid`` or ``m_axis_tlast`` in the 398 edges after reset.
 
 Configuration after reset
@@ -268,9 +269,9 @@ Chain     Flops
 1 to 7    1,666
 ========= =======
 
-The lengths are those of run 8. The stitching splits the scan flops by position into eight strips
-from west to east, and the first ``total mod 8`` chains take one flop more. Run 8 has 13,331 flops,
-of which 13,329 are scan flops, so chain 0 carries the extra flop. Run 8's scan check reported eight
+The lengths are those of run 9. The stitching splits the scan flops by position into eight strips
+from west to east, and the first ``total mod 8`` chains take one flop more. Run 9 has 13,331 flops,
+of which 13,329 are scan flops, so chain 0 carries the extra flop. Run 9's scan check reported eight
 chains of 1,666 and 1,667 flops that shift, with chain 0 inverting and the others not. Each chain climbs the west half of its strip and comes
 back down the east half. After the clock tree each chain keeps its flops and its ends, and its
 interior is reordered so that flops on one clock leaf follow each other.
@@ -291,7 +292,7 @@ while the clock runs at the 10 ns test period, and it must settle within that pe
 
 The capture edge runs the block from the shifted state with the SRAMs enabled, so it can write SRAM
 words. On run 5's final netlist the scan check saw no word change during shift and 3 of 2,304 known
-words change after capture, and run 8's saw no word change during shift and 3 words change after
+words change after capture, and run 9's saw no word change during shift and 3 words change after
 capture. After a scan test the block needs a reset, and weights and scales must
 be loaded again.
 
@@ -330,8 +331,8 @@ VSS     13.58 + 50 ``k``    13.58 + 50 ``j``
 ======= =================== ===================
 
 The budget is a static drop of 3% per rail, 21 mV of the 0.7 V supply, at TT and at the power of
-sign-off's workload. Each SRAM is taken at its power under that workload, 2.75 to 3.04 mW on run 8,
-which covers the 2 mW that the specification plans for each macro. Run 8 drops 1.66% on VDD
+sign-off's workload. Each SRAM is taken at its power under that workload, 2.75 to 3.04 mW on run 9,
+which covers the 2 mW that the specification plans for each macro. Run 9 drops 1.66% on VDD
 (11.6 mV) and 1.53% on VSS (10.7 mV), with the worst points in the head channel beside the west
 weight SRAMs. On this grid most of the drop builds up in the M6 and M7 straps between the pads, and
 little in the M9 strap under them. This is the block's own drop, and the chip's grid above M9 adds its share.
@@ -344,7 +345,7 @@ whether or not the macro is enabled, and 128.9 uW of leakage. At 1 GHz that is a
 and about 25 mW for the nine. The specification takes each SRAM at 2 mW for IR drop, so the Liberty
 figure is the larger.
 
-Run 8's sign-off power under sign-off's workload is 40.6 mW, of which 25.4 mW are the SRAMs. The
+Run 9's sign-off power under sign-off's workload is 40.6 mW, of which 25.4 mW are the SRAMs. The
 project's own power reports (``views/power``) read the standard cells at TT as 15.25 mW at full load
 (clock network 4.29, sequential 4.06, combinational 6.89 mW), 8.26 mW at half load and 0.49 mW idle.
 The SRAMs read 25.4 mW at full load and 11.9 mW idle there, since the descriptor SRAMs' clock is not
@@ -353,22 +354,25 @@ gated.
 Limits and open items
 ---------------------
 
-Run 8's final views are signed off: ``signoff`` ended in SIGNOFF PASS with nothing on the pending
+Run 9's final views are signed off: ``signoff`` ended in SIGNOFF PASS with nothing on the pending
 list. Two margins are thin:
 
-* Setup has 6.7 ps to spare at SS, by sign-off on run 8. Hold has 10.0 ps at FF, on the path from
-  ``scan_in[7]``; the hold ECO widened it from run 7's 2.3 ps with a 10 ps target.
+* Setup has 6.7 ps to spare at SS, by sign-off on run 9. Hold has 10.05 ps at FF, on a scan link
+  inside the softmax; the hold ECO widened it from run 7's 2.3 ps with a 10 ps target, and the path
+  from ``scan_in[7]`` that led on run 8 has a hold buffer.
 * Port registers lie within 46.4 ps of the mean arrival at SS, against 50 ps.
 
 Limits that stay:
 
 * The SRAMs have a typical view only, and their delays carry a 10% derate each way.
 * The kit has no antenna rules, so antenna is not checked on the block or at its pins.
-* A scan capture can change SRAM words (3 words on run 5 and on run 8).
+* A scan capture can change SRAM words (3 words on run 5, run 8 and run 9).
 * Equivalence of 4 of 42,752 compare points rests on 20,000 random cycles.
 * The chain orders, their polarities and the exact pin coordinates are not in the repository. They
   come from the final netlist (``make scan-check``) and the final DEF of each run.
-* A change of cells between the kit's threshold flavors moves no wire. An ECO that adds cells and
-  routes their nets costs about as much as the full detailed route: on run 7's routed database each
-  of this OpenROAD's incremental passes took 35 to 37 minutes for 28 hold buffers, and the route
-  stopped twice on pins without an access point (run record 12).
+* A change of cells between the kit's threshold flavors moves no wire. An ECO that adds cells routes
+  only their nets, with every other net held as special wires, and copies the new wires into the
+  routed database: on run 9 two hold buffers' four nets routed in about a minute and every other net
+  kept its wire (run record 14). The held wires cannot move, so an ECO in a full region may not
+  find room; with every net loaded instead, this OpenROAD's router took 35 to 37 minutes a pass on
+  this block (run record 12).

@@ -77,8 +77,8 @@ Own checks
 ----------
 
 Each check below is the project's own, covers something that ``signoff`` does not measure, and was
-seen to fail once on a bad input. The figures are from run 8's final views (flow of commit
-``06a1546``, hold ECO of ``d68b283``). The checks that confirm a figure of the requirements also have a fault in
+seen to fail once on a bad input. The figures are from run 9's final views (flow of commit
+``06a1546``, hold ECO of ``e59c811``). The checks that confirm a figure of the requirements also have a fault in
 ``signoff/kpd.toml`` (``tests/faults``), which ``signoff``'s faults check plants in a copy of the
 project. On run 7 and again on run 8 the release run (``--release``) planted all seven, the power,
 clock and scan faults among them, and caught each.
@@ -88,7 +88,7 @@ clock and scan faults among them, and caught each.
    :widths: 24 30 46
 
    * - Check
-     - Run 8 final views
+     - Run 9 final views
      - Seen failing on
    * - ``scripts/check_constraints.tcl``
      - pass (CI placement)
@@ -101,7 +101,7 @@ clock and scan faults among them, and caught each.
        a copy with 10% of the gate area removed (48.4%)
    * - ``make latency-check``
      - worst band 1,533 cycles (workload), 1,476 (gaps), 1,427 (settings), 1,027 (half load) on the
-       RTL and on run 8's final netlist; the stall case reported apart
+       RTL and on run 9's final netlist; the stall case reported apart
      - an event log with one band's records held back (2,049 cycles), a band without its records, and
        truncated, empty, unparsed and absent logs (``make latency-check-bad``)
    * - ``make scan-check``
@@ -122,7 +122,7 @@ clock and scan faults among them, and caught each.
        reset synchronizer stages
      - a netlist with every softmax flop on the root clock (85.0%); every clock gate bypassed (0%)
    * - ``make slvt-check``
-     - 148 of 74,960 cells (0.20%)
+     - 148 of 74,962 cells (0.20%)
      - a database with every third cell swapped to SLVT (33.3%)
    * - ``make clock-check``
      - SRAMs ahead of the registers' mean at FF by 72.1 ps on average and 68.5 ps at the latest (at
@@ -153,4 +153,4 @@ sequential models ran at about 140 cycles a second on this netlist, and the kit'
 other cell. The scan check compares 64 bits a chain to stay near ten minutes.
 
 ``signoff``'s gate-level simulation passed all twelve runs from three random starts and from all ones
-on the synthesized netlist and on run 8's final netlist.
+on the synthesized netlist and on run 9's final netlist.

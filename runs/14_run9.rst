@@ -95,3 +95,43 @@ The held nets are obstacles to the router, so it cannot move a kept wire to make
 full region routes around it or fails with markers, and the stage then stops. Two buffers do not
 show how many changed nets one session takes before that happens. The stage runs the swaps and the
 buffer search once and does not look again.
+
+Own checks
+----------
+
+On run 9's final views (``make own-checks``, ``make views liberty-check``, ``make power-views``,
+``make latency-check-netlist`` and ``scripts/sram_paths.tcl``, run side by side after ``make final``)
+every own check passed with run 8's figures: eight scan chains of 1,666 and 1,667 flops shift and no
+SRAM word changes during shift (3 after capture), no unknown control output at 398 edges, 99.98% of
+the flops gated, 148 of 74,962 cells SLVT (0.20%), the SRAMs 72.1 ps ahead of the registers' mean at
+FF (68.5 ps at the latest), 53.6% utilization, 15.25, 8.26 and 0.49 mW at the three loads, band
+latency 1,533 cycles on the final netlist, and each corner's timing model within 1.48 ps of the flat
+timing. The timing models and the netlist in ``views/`` were rebuilt from run 9: the arcs from
+``scan_in[7]`` move by about 13 ps, the LEF and both SDC files are unchanged.
+
+Sign-off
+--------
+
+``signoff run signoff/kpd.toml --record`` ran in full on run 9's final views at commit ``297bb35``
+(both modes, SS, TT and FF with extracted parasitics, ten jobs, 31 minutes) and ended in SIGNOFF
+PASS: 30 checks pass, and frozen, antenna, levels and record are not applicable. Routing, DRC and LVS
+pass on the GDS with the two buffers and their four routed nets. ``runs/signoff.csv`` holds the
+record.
+
+=============================== ================= =================
+Figure                          Run 9             Run 8
+=============================== ================= =================
+setup slack, worst (SS)         +6.7 ps           +6.7 ps
+hold slack, worst (FF)          +10.05 ps         +10.0 ps
+hold slack, worst (TT / SS)     +13.8 / +19.9 ps  +13.8 / +19.9 ps
+clock-pin slew, worst (TT)      31.9 ps           31.9 ps
+port register skew (SS)         46.4 ps           46.4 ps
+power (sign-off workload)       40.6 mW           40.6 mW
+static IR drop, VDD / VSS       1.66% / 1.53%     1.66% / 1.53%
+cell area                       11,697 um2        11,697 um2
+=============================== ================= =================
+
+The worst hold path at FF is ``u_softmax.work[180]`` to ``u_softmax.g_entry[58].value[4]/SI``,
+10.05 ps by sign-off and 10.1 ps in the flow. Run 8's worst, from ``scan_in[7]`` to
+``u_descriptor.u_sampler.corner[775]``, now runs through one of the two buffers. Each SRAM's power from
+``power/instances.tsv`` is 2.75 to 3.04 mW, none below 2 mW. The worst IR points are run 8's.

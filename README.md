@@ -7,34 +7,36 @@ selects up to eight keypoints per cell row by 5 x 5 non-maximum suppression, sam
 64-channel descriptor for each, and sends five-beat records to the tracking DSP on a second 128-bit
 stream. It is one flat ASAP7 hard macro at 1.0 GHz (SS corner) with nine fakeram7_256x256 SRAMs.
 
-![Routed layout, run 8](doc/images/kpd_routed.png)
+![Routed layout, run 9](doc/images/kpd_routed.png)
 
-The picture is run 8's final database: run 7's routed layout (flow of commit `06a1546`), on which the
-hold ECO changed only the threshold flavor of 24 cells, which the picture does not show. It shows five
+The picture is run 9's final database: run 7's routed layout (flow of commit `06a1546`), on which the
+hold ECO changed the threshold flavor of 24 cells and added two buffers with their four nets, too
+small to see at this scale. It shows five
 SRAM columns against the north and south edges, the north row mirrored so that every SRAM turns its
 clock and control pins to the stream band at mid-height, the three logic channels between the
 columns, and the M8 and M9 straps of the chip grid on top.
 
 ## Status
 
-**Signed off: SIGNOFF PASS on run 8's final views, with nothing pending.** The RTL is frozen at the
+**Signed off: SIGNOFF PASS on run 9's final views, with nothing pending.** The RTL is frozen at the
 RTL of commit `e45c459`, and the floorplan takes the outline fixed at freeze: 239.760 x 199.800 um
 (47,904 um2, 1.2:1).
 
-Run 8 is run 7's routed database with the hold ECO (commit `d68b283`, record `runs/12_run8.rst`): the
-24 cells on the hold paths under 10 ps went to their RVT twins, which share footprint and pins, so no
-wire moved. Run 7 is the second full pass on the outline: run 6's placement and a tree with the leaf
+Run 9 is run 7's routed database with the hold ECO of commit `e59c811` (record `runs/14_run9.rst`):
+the 24 cells on the hold paths under 10 ps went to their RVT twins, which moves no wire, and the two
+endpoints still under 10 ps got a buffer each, whose four nets were routed with every other net held
+as it was. Run 7 is the second full pass on the outline: run 6's placement and a tree with the leaf
 drivers moved to their registers (flow of commit `06a1546`, `runs/10_run7.rst`).
-`signoff run signoff/kpd.toml --record` ran in full on run 8's final views at commit `614fc9f` (both
+`signoff run signoff/kpd.toml --record` ran in full on run 9's final views at commit `297bb35` (both
 modes, SS, TT and FF, extracted parasitics) and ended in SIGNOFF PASS: 30 checks pass and frozen,
-antenna, levels and record are not applicable (`runs/13_signoff_run8.rst`, `runs/signoff.csv`).
+antenna, levels and record are not applicable (`runs/14_run9.rst`, `runs/signoff.csv`).
 `signoff/pending` is empty. The project's own checks pass on the same views. Every figure below is
-from run 8's final views unless it names another source.
+from run 9's final views unless it names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock, setup at SS | 1.0 GHz | +6.7 ps worst slack | signoff slack |
-| Hold at SS, TT and FF | no violation | +10.0 ps worst slack (FF; run 7: +2.3 ps) | signoff slack |
+| Hold at SS, TT and FF | no violation | +10.05 ps worst slack (FF; run 8: +10.0 ps, run 7: +2.3 ps) | signoff slack |
 | Port registers against the mean clock arrival | 5% of the period | within 46.4 ps at SS (`u_ingress.input_ready`) | signoff clocks |
 | Clock slew at register pins | 60 ps at TT (ASAP7) | 31.9 ps | signoff clocks |
 | Register clock skew, insertion | | 92 ps and 494 ps at SS; 51 ps and 290 ps at FF | `final.tcl` clock report |
@@ -59,13 +61,20 @@ from run 8's final views unless it names another source.
 Closed:
 - RTL of every unit, one module per file, with two-level clock gating and scan ports; RTL freeze.
 - Reference model, ten generated cases and the self-checking bench with twelve runs.
-- Sign-off of run 8's final views: every check of `signoff` passes, with an empty pending list.
+- Sign-off of run 9's final views: every check of `signoff` passes, with an empty pending list.
   Run 6's one miss, a register clock pin at 117.6 ps of slew, is gone since run 7: the tree stage
   moves each leaf driver to the median of its registers and each stray register to a near leaf of
   its gate, and the worst clock-pin slew is 31.9 ps.
 - Hold margin: the hold-ECO stage swaps the cells on paths under 10 ps of hold to their RVT twins on
   the routed database, with setup guarded. On run 7's database it took hold at FF from 2.3 to 10.0 ps
   by sign-off (7.7 ps in the flow), with setup unchanged and no wire moved.
+- Hold buffers on the routed database: the stage then buffers each endpoint still under 10 ps and
+  routes only the buffers' nets, in a session that holds every other net as special wires
+  (`flow/scripts/eco_route.py`). On run 9 it routed the four nets of two buffers in 63 s with no
+  marker, every one of the 76,415 other nets kept its wire opcode for opcode, patches included, and
+  the whole stage took 6 minutes; run 8's trial with every net loaded had been stopped after 2 h 11
+  min. Sign-off's routing, DRC and LVS pass on the result, and `make hold-eco-bad` shows the
+  session failing on a held net that changed.
 - The flow from synthesis to GDS on the frozen outline, with the north SRAMs mirrored, a balanced
   tree with the SRAMs 80 ps early, repair at global route with a 12 ps hold margin, threshold-swap
   ECOs for setup and for hold on the routed database, and the flow's own clock-pin slew report at
@@ -81,17 +90,14 @@ Closed:
   the M6 and M7 straps carry most of it and the M9 strap under the bump pads little.
 
 Open:
-- The hold-ECO stage's buffer step, which adds cells and routes only their nets, has not finished on
-  a routed database. Run 8's trial with 28 buffers took 35 to 37 minutes a router pass, as long as a
-  full pass, left about 3,000 spacing markers on M1 and M2 that the first passes keep, stopped twice
-  on pins without an access point (DRT-1231), and was stopped after 2 h 11 min. The step now acts
-  only on failing endpoints, and an ECO that adds cells costs about a full detailed route. Holding
-  the kept nets as special wires and routing only the changed nets was not tried.
-- Detailed routing takes 2 h 47 min, most of it in three full passes, and no change to its time has
-  been tried. In run 8's trial a pass cost about the same with almost nothing to route, which points
-  to the router's work in each tile rather than to the markers; no profile was taken. A pass from synthesis to final
-  views and a full sign-off run take about 4.6 h together (run 6's placement stages and run 7's later
-  ones), which fits a working session.
+- Detailed routing takes 2 h 47 min and no change to its time has been tried. Its first three passes
+  rip up and route every tile whatever the markers (the router's schedule), and took 2 h 5 min in
+  run 7; the passes that follow the markers took 41 min. So fewer markers would save at most those
+  41 minutes, and the full passes' cost follows the block's size and pin density. A pass from
+  synthesis to final views and a full sign-off run take about 4.6 h together (run 6's placement
+  stages and run 7's later ones), which fits a working session.
+- The hold ECO's route session holds every other net fixed, so it cannot move a kept wire to make
+  room; a larger ECO in a full region may stop with markers. It has routed two buffers.
 - Two margins are thin: 6.7 ps of setup at SS and 3.6 ps of port skew.
 - Sign-off's DRC ran the kit's deck on 96 of the die's 480 windows, which it draws itself, and does
   not judge the 16 rules that stock blocks break too.
@@ -138,6 +144,7 @@ sign-off command that judges the design. Only a SIGNOFF PASS from `signoff` coun
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make synth floorplan pdn place cts route eco hold-eco final` | the flow stage by stage, each saving a database under `build/flow/db`; `final` also writes the GDS |
 | `make signoff` | the flow to GDS, then `signoff` in full and the project's own checks; outside CI |
+| `make hold-eco-bad` | the hold ECO's route session given a stage input with one held net changed, which it must refuse |
 | `make own-checks` | scan shift, four-state run, power, gating share, SLVT share, clock arrivals and the floorplan check on the final views |
 | `make views` | the hand-off views from the final database into `build/views` (`views/README.md`) |
 | `make liberty-check` | each corner's timing model against the block's flat timing |

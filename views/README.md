@@ -6,9 +6,9 @@ from the final database (`build/flow/final/kpd.odb`) and its extraction into `bu
 text views are committed here unchanged. Sign-off compares each committed view with the one just
 built. Pins, power grid and port timing are described in the integration document.
 
-The views are those of run 8's final database (run 7's flow of commit `06a1546` and the hold ECO of
-`d68b283`, which swapped 24 cells to their RVT twins; views committed in `614fc9f`), on which `signoff`
-ended in SIGNOFF PASS. Figures that rest on the SRAM's typical-only
+The views are those of run 9's final database (run 7's flow of commit `06a1546` and the hold ECO of
+`e59c811`, which swapped 24 cells to their RVT twins and added two hold buffers; views committed in
+`297bb35`), on which `signoff` ended in SIGNOFF PASS. Figures that rest on the SRAM's typical-only
 view are estimates.
 
 ## Files
@@ -70,7 +70,7 @@ models read the flow's constraints, in which `scan_en` is free, so that every po
 - The models carry no derates and no uncertainty. The top applies its own.
 - Clock-to-output is a table over the load at the port, and only the latest value is kept, which
   hold at the top reads too. The wire of the port net inside the block is left out, so the arc
-  reads slightly early, by up to 1.5 ps on run 8's final views.
+  reads slightly early, by up to 1.5 ps on run 9's final views.
 - The arcs of `scan_en` are single-cycle figures. The top must give it the block's ten-cycle
   multicycle path. `rst_n` has a setup arc only.
 - `VDD` and `VSS` appear as plain inputs without arcs.
@@ -78,7 +78,7 @@ models read the flow's constraints, in which `scan_en` is free, so that every po
 `make liberty-check` compares each model with the block's own flat timing in OpenSTA at the same
 corner, with the same parasitics and no derates: setup and hold of `s_axis_tvalid` and
 `s_axis_tdata[0]`, clock-to-output of `m_axis_tvalid` and `m_axis_tdata[0]` at the SDC's 10 fF, and
-the clock latency. Each figure must agree within 2 ps or 1%, whichever is larger. On run 8's final
+the clock latency. Each figure must agree within 2 ps or 1%, whichever is larger. On run 9's final
 views all 16 figures agree at SS, TT and FF, the largest difference being 1.5 ps.
 
 ## Abstract
