@@ -80,7 +80,7 @@ Each check below is the project's own, covers something that ``signoff`` does no
 seen to fail once on a bad input. The figures are from run 9's final views (flow of commit
 ``06a1546``, hold ECO of ``e59c811``). The checks that confirm a figure of the requirements also have a fault in
 ``signoff/kpd.toml`` (``tests/faults``), which ``signoff``'s faults check plants in a copy of the
-project. On run 7 and again on run 8 the release run (``--release``) planted all seven, the power,
+project. On runs 7, 8 and 9 the release run (``--release``) planted all seven, the power,
 clock and scan faults among them, and caught each.
 
 .. list-table::

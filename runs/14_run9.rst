@@ -135,3 +135,12 @@ The worst hold path at FF is ``u_softmax.work[180]`` to ``u_softmax.g_entry[58].
 10.05 ps by sign-off and 10.1 ps in the flow. Run 8's worst, from ``scan_in[7]`` to
 ``u_descriptor.u_sampler.corner[775]``, now runs through one of the two buffers. Each SRAM's power from
 ``power/instances.tsv`` is 2.75 to 3.04 mW, none below 2 mW. The worst IR points are run 8's.
+
+Release run
+-----------
+
+``signoff run signoff/kpd.toml --release`` followed on the same views at commit ``f5fc457``, where the
+record and the rebuilt power reports were committed. It ended in SIGNOFF PASS: 31 checks pass, and
+frozen, antenna and levels are not applicable. All seven faults were planted in copies of the project
+and caught (3,598 s), and the record check found all 20 figures within 2% of ``runs/signoff.csv``. It
+ran on eight jobs for 102 minutes, beside a rebuild of the flow in another folder.

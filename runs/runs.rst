@@ -383,3 +383,14 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,697 (53.6%)
      - ``14_run9.rst``
+   * - 9
+     - ``f5fc457`` final views
+     - release sign-off
+     - ``--release`` with the record: SIGNOFF PASS, all seven faults of the own checks caught, figures within 2% of the record
+     - +6.7
+     - 0.0
+     - +10.1
+     - 0
+     - 0
+     - 11,697 (53.6%)
+     - ``14_run9.rst``

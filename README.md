@@ -102,35 +102,31 @@ Open:
 - Sign-off's DRC ran the kit's deck on 96 of the die's 480 windows, which it draws itself, and does
   not judge the 16 rules that stock blocks break too.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 holds the frozen RTL (commit `e45c459`), the flow and constraints that build run 7's
-routed database from it (`06a1546`), the hold ECO that makes run 8 from that database (`d68b283`), the
-committed hand-off views and power reports in `views/` (`614fc9f`), the documents below, and the
-sign-off record of run 8 (`runs/13_signoff_run8.rst`, `runs/signoff.csv`, recorded at `c9487cd`). The
-GDS, SPEF and the physical netlist are rebuilt by `make final views` and are not committed, because of
-their size.
+Release 1.2 holds the frozen RTL (commit `e45c459`), the flow and constraints that build run 7's
+routed database from it (`06a1546`), the hold ECO that makes run 9 from that database (`e59c811`),
+the committed hand-off views (`297bb35`) and power reports in `views/` (`f5fc457`), the documents
+below, and the sign-off record of run 9 (`runs/14_run9.rst`, `runs/signoff.csv`, recorded at
+`297bb35`). The GDS, SPEF and the physical netlist are rebuilt by `make final views` and are not
+committed, because of their size.
 
-`signoff run signoff/kpd.toml --release` ran on run 8's final views at commit `c9487cd`, with the
+`signoff run signoff/kpd.toml --release` ran on run 9's final views at commit `f5fc457`, with the
 record of the full run, and ended in SIGNOFF PASS: 31 checks pass, frozen, antenna and levels are not
 applicable, and nothing is pending. All seven faults of the project's own checks were planted and
 caught, the power, clock and scan faults among them, and the record check found every main figure
-within 2% of `runs/signoff.csv`. It took 78 minutes on twelve jobs, most of it in the faults
-(2,808 s). `make signoff` rebuilds the flow from the committed files and runs `signoff` and the own
-checks on the result.
+within 2% of `runs/signoff.csv`. It took 102 minutes on eight jobs beside other work, most of it in
+the faults (3,598 s). `make signoff` rebuilds the flow from the committed files and runs `signoff`
+and the own checks on the result.
 
-Against release 1.0 (run 7, recorded at `227f14f`), release 1.1 changes 24 cells to their RVT twins
-on the hold paths, which moves hold at FF from +2.3 to +10.0 ps. The pins, the abstract, the power
-figures and every other sign-off figure are unchanged; the netlist names the 24 new masters, and
-the timing models' setup figures move by about 0.1 ps.
+Against release 1.1 (run 8, released at `c9487cd`), release 1.2 adds two `BUFx2_ASAP7_75t_R` hold
+buffers and their four routed nets, one in front of `u_descriptor.u_sampler.corner[775]/SI`, the end
+of release 1.1's worst hold path. Hold at FF moves from +10.0 to +10.05 ps, the timing models' arcs
+from `scan_in[7]` move by about 13 ps, and the netlist names the two buffers. The pins, the abstract,
+both SDC files, the power figures and every other sign-off figure are unchanged.
 
-Open in release 1.1: the hold ECO's buffer step has not finished a route on a routed database, the
-router's time is not cut, and the setup and port-skew margins are a few picoseconds (see Closed and
-open).
-
-CI (`.ci/run`) passed on commit `16a0be3` in a fresh clone with an empty environment and HOME (34
-checks, 18 minutes). The commits after it change only the README, the run records and the
-verification notes.
+Open in release 1.2: the router's time is not cut, the hold ECO's route session has handled only a
+small change, and the setup and port-skew margins are a few picoseconds (see Closed and open).
 
 ## Using it
 
