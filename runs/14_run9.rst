@@ -88,12 +88,29 @@ SS is run 8's, 6.3 ps (``run9_final_setup_ss.txt``), and the clock report is run
 (``run9_sram_paths.txt``: 26.8 ps setup at SS into ``u_select.u_score_sram_0`` ``ce_in``, 31.5 ps
 hold at FF).
 
+Larger ECO probe
+----------------
+
+To see how far the route session goes, the stage ran once more in a separate folder on the same
+input with no swaps (``KPD_HOLD_ECO_MARGIN_PS=0``) and the 10 ps buffer margin, four threads, beside
+the rebuild's detailed route: the 28 buffers of run 8's trial and their 56 nets. The session held
+76,389 nets and routed the 56, but it did not converge like the two-buffer run:
+
+* pin access took 19.5 minutes on one core for 25,076 instance groups, where the two-buffer run
+  took one second for 8,147;
+* the first three passes (all nets of the region ripped up) took 12 to 17 minutes each and left 26,
+  6 and 6 markers; from the fourth pass two shorts on M2 stayed, through at least 20 passes.
+
+The probe was in its 36th pass, with the two shorts still there, when this record was written. The
+session fails on any marker that the router leaves, so it would stop the stage there rather than
+pass a database with a short.
+
 Limits
 ------
 
 The held nets are obstacles to the router, so it cannot move a kept wire to make room: an ECO in a
-full region routes around it or fails with markers, and the stage then stops. Two buffers do not
-show how many changed nets one session takes before that happens. The stage runs the swaps and the
+full region routes around it or fails with markers, and the stage then stops. Two buffers routed
+clean; 28 did not (above). The stage runs the swaps and the
 buffer search once and does not look again.
 
 Own checks
@@ -144,3 +161,41 @@ record and the rebuilt power reports were committed. It ended in SIGNOFF PASS: 3
 frozen, antenna and levels are not applicable. All seven faults were planted in copies of the project
 and caught (3,598 s), and the record check found all 20 figures within 2% of ``runs/signoff.csv``. It
 ran on eight jobs for 102 minutes, beside a rebuild of the flow in another folder.
+
+Rebuild from the committed files
+--------------------------------
+
+The whole flow ran again in a fresh build folder from the committed files, from synthesis on, with
+the thread counts of runs 6 and 7 (``make FLOW_BUILD=... FLOW_THREADS=12`` up to the tree stage, then
+``FLOW_THREADS=14 final``). The synthesized netlist and the databases of the floorplan, grid, scan,
+global placement, repair, detailed placement and tree stages are byte-identical to the production
+folder's. The global-route database differs in 48 bytes of its 82.7 MB, while its DEF and every
+net's route guides are identical; which field holds those bytes was not found. The detailed route's
+first pass ended with 20,919 markers, as run 7's did. Its second pass ended with 2,670, again as run 7's did. The
+rest of its route and the later stages were still running when this record was written.
+
+Router time
+-----------
+
+Two samples of the rebuild's detailed route (``perf record`` for 60 s on its 14 threads, ten minutes
+into pass 0 and twenty into pass 1; ``run9_drt_profile_pass0.txt`` and ``..._pass1.txt``) put the
+router's self time as follows. Call chains were not recorded, so the groups are by function name:
+
+=========================================================== ======== ========
+Work                                                        Pass 0   Pass 1
+=========================================================== ======== ========
+spacing-table look-ups and minimum-spacing cost updates     16%      21%
+maze search (``FlexGridGraph`` search, expansion, costs)    12%      3%
+memory allocation and clearing                              10%      7%
+grid set-up of a worker                                     2%       1%
+the router's DRC engine (``FlexGCWorker``)                  2%       1%
+=========================================================== ======== ========
+
+The rest is spread over smaller functions and code without symbols. The router's schedule rips up
+and routes every tile in its first three passes whatever the markers, and those passes took 2 h 5 min
+of run 7's 2 h 47 min. The samples show that their time goes into routing and into the spacing costs
+of the shapes around each route, not into checking markers. So fewer markers would shorten only the
+later passes (41 minutes in run 7), and the full passes scale with the shapes in each tile, which
+the block's cell and pin density set; the router's command has no option that changes its schedule.
+The samples were taken while the release run and the probe above ran beside the route, which slows
+the passes but hardly moves the shares. No change to the router's time was tried.

@@ -92,12 +92,17 @@ Closed:
 Open:
 - Detailed routing takes 2 h 47 min and no change to its time has been tried. Its first three passes
   rip up and route every tile whatever the markers (the router's schedule), and took 2 h 5 min in
-  run 7; the passes that follow the markers took 41 min. So fewer markers would save at most those
-  41 minutes, and the full passes' cost follows the block's size and pin density. A pass from
+  run 7; the passes that follow the markers took 41 min. Samples of the router in a rebuild
+  (`runs/14_run9.rst`) put its time into routing and the spacing costs around each route (16 to 21%
+  in spacing-table look-ups alone) and under 2% into its DRC engine. So fewer markers would save at
+  most those 41 minutes, and the full passes' cost follows the block's cell and pin density. A pass from
   synthesis to final views and a full sign-off run take about 4.6 h together (run 6's placement
   stages and run 7's later ones), which fits a working session.
 - The hold ECO's route session holds every other net fixed, so it cannot move a kept wire to make
-  room; a larger ECO in a full region may stop with markers. It has routed two buffers.
+  room. It routed run 9's two buffers clean; in a probe with run 8's 28 buffers two M2 shorts
+  stayed through 36 passes, and its pin access took 19.5 minutes on one core
+  (`runs/14_run9.rst`). Larger ECOs need the held nets near each change released, which is not
+  written.
 - Two margins are thin: 6.7 ps of setup at SS and 3.6 ps of port skew.
 - Sign-off's DRC ran the kit's deck on 96 of the die's 480 windows, which it draws itself, and does
   not judge the 16 rules that stock blocks break too.
@@ -127,6 +132,15 @@ both SDC files, the power figures and every other sign-off figure are unchanged.
 
 Open in release 1.2: the router's time is not cut, the hold ECO's route session has handled only a
 small change, and the setup and port-skew margins are a few picoseconds (see Closed and open).
+
+CI (`.ci/run`) passed on commit `49b66b9` in a fresh clone with an empty environment and HOME (34
+checks, 24 minutes beside a 14-thread detailed route; 14 to 18 minutes alone on earlier commits).
+The commits after it change only the README and the run records.
+
+A rebuild of the flow from the committed files in a fresh folder gave byte-identical databases
+through the tree stage, a global-route database with the same DEF and guides, and the same marker
+counts as run 7 in the detailed route's first two passes (`runs/14_run9.rst`); its later stages had
+not ended when this README was written.
 
 ## Using it
 
