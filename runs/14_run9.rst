@@ -171,27 +171,32 @@ the thread counts of runs 6 and 7 (``make FLOW_BUILD=... FLOW_THREADS=12`` up to
 global placement, repair, detailed placement and tree stages are byte-identical to the production
 folder's. The global-route database differs in 48 bytes of its 82.7 MB, while its DEF and every
 net's route guides are identical; which field holds those bytes was not found. The detailed route's
-first pass ended with 20,919 markers, as run 7's did. Its second pass ended with 2,670, again as run 7's did. The
-rest of its route and the later stages were still running when this record was written.
+first pass ended with 20,919 markers, as run 7's did, and the next four passes with 2,670, 1,752,
+64 and 6, again run 7's counts. The rest of its route and the later stages were still running when
+this record was written.
 
 Router time
 -----------
 
-Two samples of the rebuild's detailed route (``perf record`` for 60 s on its 14 threads, ten minutes
-into pass 0 and twenty into pass 1; ``run9_drt_profile_pass0.txt`` and ``..._pass1.txt``) put the
-router's self time as follows. Call chains were not recorded, so the groups are by function name:
+Three samples of the rebuild's detailed route (``perf record`` for 60 s on its 14 threads, ten
+minutes into pass 0, twenty into pass 1 and ten into pass 3; ``run9_drt_profile_pass0.txt``,
+``..._pass1.txt`` and ``..._pass3.txt``) put the router's self time as follows. Call chains were not
+recorded, so the groups are by function name:
 
-=========================================================== ======== ========
-Work                                                        Pass 0   Pass 1
-=========================================================== ======== ========
-spacing-table look-ups and minimum-spacing cost updates     16%      21%
-maze search (``FlexGridGraph`` search, expansion, costs)    12%      3%
-memory allocation and clearing                              10%      7%
-grid set-up of a worker                                     2%       1%
-the router's DRC engine (``FlexGCWorker``)                  2%       1%
-=========================================================== ======== ========
+=========================================================== ======== ======== ========
+Work                                                        Pass 0   Pass 1   Pass 3
+=========================================================== ======== ======== ========
+spacing-table look-ups and minimum-spacing cost updates     16%      21%      24%
+maze search (``FlexGridGraph`` search, expansion, costs)    12%      3%       1%
+memory allocation and clearing                              10%      7%       4%
+grid set-up of a worker                                     2%       1%       1%
+the router's DRC engine (``FlexGCWorker``)                  2%       1%       1%
+code without symbols                                        6%       13%      13%
+=========================================================== ======== ======== ========
 
-The rest is spread over smaller functions and code without symbols. The router's schedule rips up
+The rest is spread over smaller functions. The one hot spot in every pass is
+``frLayer::getMinSpacingValue`` (12%, 18% and 21%), beside the cost updates that mark the spacing
+around each shape in a tile's grid. The router's schedule rips up
 and routes every tile in its first three passes whatever the markers, and those passes took 2 h 5 min
 of run 7's 2 h 47 min. The samples show that their time goes into routing and into the spacing costs
 of the shapes around each route, not into checking markers. So fewer markers would shorten only the

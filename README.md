@@ -139,7 +139,7 @@ The commits after it change only the README and the run records.
 
 A rebuild of the flow from the committed files in a fresh folder gave byte-identical databases
 through the tree stage, a global-route database with the same DEF and guides, and the same marker
-counts as run 7 in the detailed route's first two passes (`runs/14_run9.rst`); its later stages had
+counts as run 7 in the detailed route's first five passes (`runs/14_run9.rst`); its later stages had
 not ended when this README was written.
 
 ## Using it
