@@ -101,9 +101,12 @@ the rebuild's detailed route: the 28 buffers of run 8's trial and their 56 nets.
 * the first three passes (all nets of the region ripped up) took 12 to 17 minutes each and left 26,
   6 and 6 markers; from the fourth pass two shorts on M2 stayed, through at least 20 passes.
 
-The probe was in its 36th pass, with the two shorts still there, when this record was written. The
-session fails on any marker that the router leaves, so it would stop the stage there rather than
-pass a database with a short.
+The router ran all 65 passes and ended with the two shorts, after 3 h 13 min on four threads beside
+other work. Each lies on M2 between a buffer's new net and a held net: ``hold_eco_net_27`` against
+``_001065_`` at (121.8, 91.2) um in the stream band, and ``hold_eco_net_21`` against ``net8123`` at
+(72.3, 9.0) um in the south pin stretch, two of the crowded places of run 7's route. The session then
+failed, as it must (``eco_route: 2 violations after routing``), with all 76,389 held nets unchanged,
+so the stage wrote no database.
 
 Limits
 ------
@@ -171,9 +174,13 @@ the thread counts of runs 6 and 7 (``make FLOW_BUILD=... FLOW_THREADS=12`` up to
 global placement, repair, detailed placement and tree stages are byte-identical to the production
 folder's. The global-route database differs in 48 bytes of its 82.7 MB, while its DEF and every
 net's route guides are identical; which field holds those bytes was not found. The detailed route's
-first pass ended with 20,919 markers, as run 7's did, and the next four passes with 2,670, 1,752,
-64 and 6, again run 7's counts. The rest of its route and the later stages were still running when
-this record was written.
+first pass ended with 20,919 markers, as run 7's did, and the next passes with 2,670, 1,752, 64, 6,
+3 and 0, again run 7's counts. The routed database (``5_3_route.odb``), the setup ECO's
+``5_4_eco.odb``, the hold ECO's ``5_5_hold.odb`` and the final database, DEF and netlist are
+byte-identical to run 9's. The SPEF differs only in its ``*DATE`` line, and the GDS files differ in
+1,092 bytes while KLayout's layout comparison finds them equal. The detailed route took 3 h 38 min
+here, with the release run, CI and the probe beside it, against run 7's 2 h 54 min alone; the whole
+rebuild, less a 37-minute pause while the sign-off record ran, took about 5 h.
 
 Router time
 -----------

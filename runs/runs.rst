@@ -394,3 +394,25 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,697 (53.6%)
      - ``14_run9.rst``
+   * - 9 (probe)
+     - ``e59c811``
+     - hold ECO route session with 28 buffers, stopped by its check
+     - run 8's 28 buffers without swaps, 56 nets routed with the other nets held: two M2 shorts against held nets stayed through 65 passes (3 h 13 min), pin access 19.5 min; the session stopped as it must
+     - +6.3
+     - 0.0
+     - not timed
+     - 0
+     - 2 (router)
+     - 11,697 (53.6%)
+     - ``14_run9.rst``
+   * - 9 (rebuild)
+     - ``e59c811`` to ``4912e5f``
+     - whole flow in a fresh folder, final views
+     - every stage from synthesis again, with perf samples of the detailed route: run 9 byte for byte (global route 48 bytes apart with the same DEF and guides; GDS equal by KLayout's comparison); the router's time is in spacing costs, its DRC engine near 1%
+     - +6.3
+     - 0.0
+     - +10.1
+     - 0
+     - 0
+     - 11,697 (53.6%)
+     - ``14_run9.rst``

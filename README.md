@@ -100,8 +100,9 @@ Open:
   stages and run 7's later ones), which fits a working session.
 - The hold ECO's route session holds every other net fixed, so it cannot move a kept wire to make
   room. It routed run 9's two buffers clean; in a probe with run 8's 28 buffers two M2 shorts
-  stayed through 36 passes, and its pin access took 19.5 minutes on one core
-  (`runs/14_run9.rst`). Larger ECOs need the held nets near each change released, which is not
+  between new and held nets, in the stream band and the south pin stretch, stayed through all 65
+  passes (3 h 13 min on four threads), its pin access took 19.5 minutes on one core, and the session
+  stopped as it must (`runs/14_run9.rst`). Larger ECOs need the held nets near each change released, which is not
   written.
 - Two margins are thin: 6.7 ps of setup at SS and 3.6 ps of port skew.
 - Sign-off's DRC ran the kit's deck on 96 of the die's 480 windows, which it draws itself, and does
@@ -137,10 +138,11 @@ CI (`.ci/run`) passed on commit `49b66b9` in a fresh clone with an empty environ
 checks, 24 minutes beside a 14-thread detailed route; 14 to 18 minutes alone on earlier commits).
 The commits after it change only the README and the run records.
 
-A rebuild of the flow from the committed files in a fresh folder gave byte-identical databases
-through the tree stage, a global-route database with the same DEF and guides, and the same marker
-counts as run 7 in the detailed route's first five passes (`runs/14_run9.rst`); its later stages had
-not ended when this README was written.
+A rebuild of the whole flow from the committed files in a fresh folder, from synthesis on, gave
+run 9 again: the netlist, every stage's database but global route's (48 bytes apart, with the same
+DEF and guides), the routed and final databases, the final DEF and netlist byte for byte, the SPEF
+apart from its date line, and a GDS that KLayout's layout comparison finds equal
+(`runs/14_run9.rst`).
 
 ## Using it
 
