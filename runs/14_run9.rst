@@ -99,7 +99,7 @@ the rebuild's detailed route: the 28 buffers of run 8's trial and their 56 nets.
 * pin access took 19.5 minutes on one core for 25,076 instance groups, where the two-buffer run
   took one second for 8,147;
 * the first three passes (all nets of the region ripped up) took 12 to 17 minutes each and left 26,
-  6 and 6 markers; from the fourth pass two shorts on M2 stayed, through at least 20 passes.
+  6 and 6 markers; from the fourth pass on, two shorts on M2 stayed.
 
 The router ran all 65 passes and ended with the two shorts, after 3 h 13 min on four threads beside
 other work. Each lies on M2 between a buffer's new net and a held net: ``hold_eco_net_27`` against
@@ -113,8 +113,8 @@ Limits
 
 The held nets are obstacles to the router, so it cannot move a kept wire to make room: an ECO in a
 full region routes around it or fails with markers, and the stage then stops. Two buffers routed
-clean; 28 did not (above). The stage runs the swaps and the
-buffer search once and does not look again.
+clean; 28 did not (above). The stage runs the swaps and the buffer search once and does not look
+again.
 
 Own checks
 ----------

@@ -93,17 +93,18 @@ Open:
 - Detailed routing takes 2 h 47 min and no change to its time has been tried. Its first three passes
   rip up and route every tile whatever the markers (the router's schedule), and took 2 h 5 min in
   run 7; the passes that follow the markers took 41 min. Samples of the router in a rebuild
-  (`runs/14_run9.rst`) put its time into routing and the spacing costs around each route (16 to 21%
-  in spacing-table look-ups alone) and under 2% into its DRC engine. So fewer markers would save at
-  most those 41 minutes, and the full passes' cost follows the block's cell and pin density. A pass from
-  synthesis to final views and a full sign-off run take about 4.6 h together (run 6's placement
-  stages and run 7's later ones), which fits a working session.
+  (`runs/14_run9.rst`) put its time into routing and the spacing costs around each route (12 to 21%
+  in one spacing-table look-up function) and under 2% into its DRC engine. So fewer markers would
+  save at most those 41 minutes, and the full passes' cost follows the block's cell and pin density.
+  A pass from synthesis to final views and a full sign-off run take about 4.6 h together on an idle
+  machine (run 6's placement stages and run 7's later ones), which fits a working session; the
+  rebuild took about 5 h beside other work.
 - The hold ECO's route session holds every other net fixed, so it cannot move a kept wire to make
   room. It routed run 9's two buffers clean; in a probe with run 8's 28 buffers two M2 shorts
   between new and held nets, in the stream band and the south pin stretch, stayed through all 65
   passes (3 h 13 min on four threads), its pin access took 19.5 minutes on one core, and the session
-  stopped as it must (`runs/14_run9.rst`). Larger ECOs need the held nets near each change released, which is not
-  written.
+  stopped as it must (`runs/14_run9.rst`). Larger ECOs need the held nets near each change
+  released, which is not written.
 - Two margins are thin: 6.7 ps of setup at SS and 3.6 ps of port skew.
 - Sign-off's DRC ran the kit's deck on 96 of the die's 480 windows, which it draws itself, and does
   not judge the 16 rules that stock blocks break too.
@@ -131,8 +132,9 @@ of release 1.1's worst hold path. Hold at FF moves from +10.0 to +10.05 ps, the 
 from `scan_in[7]` move by about 13 ps, and the netlist names the two buffers. The pins, the abstract,
 both SDC files, the power figures and every other sign-off figure are unchanged.
 
-Open in release 1.2: the router's time is not cut, the hold ECO's route session has handled only a
-small change, and the setup and port-skew margins are a few picoseconds (see Closed and open).
+Open in release 1.2: the router's time is not cut, the hold ECO's route session routed two buffers
+clean but not a probe's 28, and the setup and port-skew margins are a few picoseconds (see Closed
+and open).
 
 CI (`.ci/run`) passed on commit `49b66b9` in a fresh clone with an empty environment and HOME (34
 checks, 24 minutes beside a 14-thread detailed route; 14 to 18 minutes alone on earlier commits).
