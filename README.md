@@ -136,9 +136,9 @@ Open in release 1.2: the router's time is not cut, the hold ECO's route session 
 clean but not a probe's 28, and the setup and port-skew margins are a few picoseconds (see Closed
 and open).
 
-CI (`.ci/run`) passed on commit `49b66b9` in a fresh clone with an empty environment and HOME (34
-checks, 24 minutes beside a 14-thread detailed route; 14 to 18 minutes alone on earlier commits).
-The commits after it change only the README and the run records.
+CI (`.ci/run`) passed on commit `8255777` in a fresh clone with an empty environment and HOME (34
+checks, 17 minutes), and before it on `49b66b9` (24 minutes beside a 14-thread detailed route). The
+commits after `8255777` change only the README and the run records.
 
 A rebuild of the whole flow from the committed files in a fresh folder, from synthesis on, gave
 run 9 again: the netlist, every stage's database but global route's (48 bytes apart, with the same
