@@ -74,7 +74,7 @@ module kpd_head_array
   logic [7:0]           weight_address;
   logic [7:0]           scale_address;
   cell_tag_t            cell_tag;
-  logic                 frame_scale_set;
+  logic [1:0]           frame_scale_set;
   logic                 frame_scale_default;
 
   // macros
@@ -264,7 +264,7 @@ module kpd_head_array
   // in the next macro.
   assign scale_read_step = read_active & ~head_idle & (read_step == STEP_BITS'(SCALE_STEP));
   assign weight_address = {read_round, read_step[STEP_BITS-1 -: 2]};
-  assign scale_address = 8'(SCALE_BASE) + (frame_scale_set ? 8'(SCALE_WORDS) : 8'd0) + 8'(read_round[5:2]);
+  assign scale_address = 8'(SCALE_BASE) + 8'(SCALE_WORDS) * 8'(frame_scale_set) + 8'(read_round[5:2]);
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
     if (GROUPS == 1) begin : g_turn

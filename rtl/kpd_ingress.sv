@@ -38,16 +38,19 @@ module kpd_ingress
   localparam logic [1:0] USER_DATA = 2'b01;
   localparam logic [1:0] USER_START = 2'b10;
   localparam logic [1:0] USER_HEADER = 2'b11;
-  localparam logic [1:0] PACKET_EMPTY = 2'd0;     // frame size, threshold or unknown type
+  localparam logic [1:0] PACKET_EMPTY = 2'd0;     // frame size or threshold
   localparam logic [1:0] PACKET_SCALES = 2'd1;
   localparam logic [1:0] PACKET_WEIGHTS = 2'd2;
+  localparam logic [1:0] PACKET_UNKNOWN = 2'd3;   // unknown type, its data beats are dropped
   localparam logic [10:0] SCALE_LIMIT = 11'(SCALE_BEATS);
   localparam logic [10:0] WEIGHT_LIMIT = 11'(WEIGHT_BEATS);
   localparam logic [7:0] WEIGHT_LAST_ADDR = 8'(WEIGHT_WORDS - 1);
   localparam logic [7:0] SCALE_ADDR_0 = 8'(SCALE_BASE);
   localparam logic [7:0] SCALE_ADDR_1 = 8'(SCALE_BASE + SCALE_WORDS);
+  localparam logic [7:0] SCALE_ADDR_2 = 8'(SCALE_BASE + 2 * SCALE_WORDS);
   localparam logic [7:0] SCALE_LAST_0 = 8'(SCALE_BASE + SCALE_WORDS - 1);
   localparam logic [7:0] SCALE_LAST_1 = 8'(SCALE_BASE + 2 * SCALE_WORDS - 1);
+  localparam logic [7:0] SCALE_LAST_2 = 8'(SCALE_BASE + 3 * SCALE_WORDS - 1);
 
   // CLOCKS
   logic unit_clk;
@@ -146,12 +149,10 @@ module kpd_ingress
   logic [5:0]   size_height_next;
   logic [7:0]   threshold;
   logic [7:0]   threshold_next;
-  logic         scale_set;
-  logic         scale_set_next;
+  logic [1:0]   scale_set;                 // set for the next frame
+  logic [1:0]   scale_set_next;
   logic         scale_default;
   logic         scale_default_next;
-  logic         recent_set;                // scale set of the most recently started frame
-  logic         recent_set_next;
   logic         weights_valid;
   logic         weights_valid_next;
   logic         pending_error;
@@ -164,15 +165,17 @@ module kpd_ingress
   logic [1:0]   packet_kind_next;
   logic [10:0]  packet_count;              // data beats so far, held at the limit
   logic [10:0]  packet_count_next;
-  logic         packet_set;
-  logic         packet_set_next;
+  logic [1:0]   packet_set;
+  logic [1:0]   packet_set_next;
   logic [10:0]  packet_limit;
   logic         packet_in_range;
+  logic         packet_known;
   logic         packet_writes;
 
   // FRAME TABLE
   logic [1:0]   entry_live;
-  logic [1:0]   entry_holds_target;        // live, not on default scales, on the scale target set
+  logic [1:0][2:0] entry_holds_set;        // live, not on default scales, on that scale set
+  logic [2:0]   set_used;                  // the next frame's set or a set of a frame in flight
   logic         start_blocked;
   logic [6:0]   current_width;
   logic [5:0]   current_height;
@@ -202,7 +205,10 @@ module kpd_ingress
   logic         header_is_scales;
   logic         header_is_weights;
   logic         size_in_range;
-  logic         scale_target;
+  logic [1:0]   scale_target;
+  logic [7:0]   scale_target_addr;
+  logic [7:0]   packet_set_first;
+  logic [7:0]   packet_set_last;
   logic         scale_conflict;
   logic         head_idle_held;
   logic         weights_clear;
@@ -329,7 +335,22 @@ module kpd_ingress
   assign both_full = buffer_full[0] & buffer_full[1];
   assign current_parity = ~next_sequence[0];
   assign start_parity = next_sequence[0];
-  assign scale_target = ~recent_set;
+
+  // A scale packet writes a set that neither the next frame nor a frame in flight uses. With three
+  // sets the only wait is for the older frame in flight, which is closed and retires on its own.
+  always_comb begin
+    for (int s = 0; s < SCALE_SETS; s++)
+      set_used[s] = entry_holds_set[0][s] | entry_holds_set[1][s] | scale_set == 2'(s);
+  end
+
+  assign scale_conflict = &set_used;
+  assign scale_target = ~set_used[0] ? 2'd0 : ~set_used[1] ? 2'd1 : 2'd2;
+  assign scale_target_addr = scale_target == 2'd0 ? SCALE_ADDR_0
+                           : scale_target == 2'd1 ? SCALE_ADDR_1 : SCALE_ADDR_2;
+  assign packet_set_first = packet_set == 2'd0 ? SCALE_ADDR_0
+                          : packet_set == 2'd1 ? SCALE_ADDR_1 : SCALE_ADDR_2;
+  assign packet_set_last = packet_set == 2'd0 ? SCALE_LAST_0
+                         : packet_set == 2'd1 ? SCALE_LAST_1 : SCALE_LAST_2;
 
   // A cell released this cycle still had its last weight read in the cycle before, so the held
   // head_idle together with empty buffers means that no cell can still read a weight word.
@@ -344,7 +365,9 @@ module kpd_ingress
   end
 
   assign packet_in_range = packet_count != packet_limit;
-  assign packet_writes = packet_open & (packet_kind != PACKET_EMPTY) & packet_in_range;
+  assign packet_known = packet_kind != PACKET_UNKNOWN;
+  assign packet_writes = packet_open & (packet_kind == PACKET_SCALES | packet_kind == PACKET_WEIGHTS)
+                       & packet_in_range;
 
   // BEAT ACCEPTANCE
   // Feature beats wait while both buffers are full, dropped ones too, so that a waiting beat
@@ -388,6 +411,7 @@ module kpd_ingress
     start_flags = '0;
     start_flags[FLAG_CELL_LENGTH] = beat_last;
     start_flags[FLAG_CONFIG_ERROR] = pending_error;
+    start_flags[FLAG_WEIGHTS_IN_FRAME] = packet_open & packet_kind == PACKET_WEIGHTS;
     start_flags[FLAG_WEIGHTS_VALID] = beat_last & weights_valid;
   end
 
@@ -453,7 +477,7 @@ module kpd_ingress
   always_comb begin
     packet_error = 1'b0;
     if (take_header) begin
-      if (packet_open)
+      if (packet_open && packet_known)
         packet_error = 1'b1;
       if (!(header_is_size || header_is_threshold || header_is_scales || header_is_weights))
         packet_error = 1'b1;
@@ -463,7 +487,7 @@ module kpd_ingress
         packet_error = 1'b1;
     end
     if (take_data) begin
-      if (!packet_open || !packet_in_range)
+      if (!packet_open || (packet_known && !packet_in_range))
         packet_error = 1'b1;
       if (packet_open && packet_in_range && beat_last && packet_count + 11'd1 != packet_limit)
         packet_error = 1'b1;
@@ -483,7 +507,6 @@ module kpd_ingress
     threshold_next = threshold;
     scale_set_next = scale_set;
     scale_default_next = scale_default;
-    recent_set_next = recent_set;
     weights_valid_next = weights_valid;
     pending_error_next = pending_error;
 
@@ -491,7 +514,9 @@ module kpd_ingress
     if (take_header) begin
       packet_open_next = ~beat_last;
       packet_count_next = '0;
-      packet_kind_next = PACKET_EMPTY;
+      packet_kind_next = PACKET_UNKNOWN;
+      if (header_is_size || header_is_threshold)
+        packet_kind_next = PACKET_EMPTY;
       if (header_is_size && size_in_range) begin
         size_width_next = header_byte_1[6:0];
         size_height_next = header_byte_2[5:0];
@@ -527,10 +552,8 @@ module kpd_ingress
     // error flag
     if (packet_error)
       pending_error_next = 1'b1;
-    if (take_start) begin
+    if (take_start)
       pending_error_next = 1'b0;
-      recent_set_next = scale_set;
-    end
   end
 
   // PARSER REGISTERS
@@ -555,13 +578,12 @@ module kpd_ingress
       packet_open <= 1'b0;
       packet_kind <= PACKET_EMPTY;
       packet_count <= '0;
-      packet_set <= 1'b0;
+      packet_set <= 2'd0;
       size_width <= DEFAULT_WIDTH;
       size_height <= DEFAULT_HEIGHT;
       threshold <= DEFAULT_THRESHOLD;
-      scale_set <= 1'b0;
+      scale_set <= 2'd0;
       scale_default <= 1'b1;
-      recent_set <= 1'b0;
       weights_valid <= 1'b0;
       pending_error <= 1'b0;
     end
@@ -583,7 +605,6 @@ module kpd_ingress
       threshold <= threshold_next;
       scale_set <= scale_set_next;
       scale_default <= scale_default_next;
-      recent_set <= recent_set_next;
       weights_valid <= weights_valid_next;
       pending_error <= pending_error_next;
     end
@@ -655,10 +676,11 @@ module kpd_ingress
 
     assign frame_table[p] = entry;
     assign entry_live[p] = entry.live;
-    assign entry_holds_target[p] = entry.live & ~entry.scale_default & entry.scale_set == scale_target;
+    for (genvar s = 0; s < SCALE_SETS; s++) begin : g_set
+      assign entry_holds_set[p][s] = entry.live & ~entry.scale_default & entry.scale_set == 2'(s);
+    end
   end
 
-  assign scale_conflict = |entry_holds_target;
   assign start_blocked = start_parity ? entry_live[1] : entry_live[0];
   assign current_width = current_parity ? frame_table[1].width : frame_table[0].width;
   assign current_height = current_parity ? frame_table[1].height : frame_table[0].height;
@@ -785,7 +807,7 @@ module kpd_ingress
     weight_write_addr_next = weight_write_addr;
     if (take_header && header_is_scales) begin
       weight_write_macro_next = 2'd1;
-      weight_write_addr_next = scale_target ? SCALE_ADDR_1 : SCALE_ADDR_0;
+      weight_write_addr_next = scale_target_addr;
     end
     if (take_header && header_is_weights) begin
       weight_write_macro_next = 2'd0;
@@ -794,8 +816,8 @@ module kpd_ingress
     if (write_grant) begin
       weight_write_addr_next = weight_write_addr + 8'd1;
       if (packet_kind == PACKET_SCALES) begin
-        if (weight_write_addr == (packet_set ? SCALE_LAST_1 : SCALE_LAST_0)) begin
-          weight_write_addr_next = packet_set ? SCALE_ADDR_1 : SCALE_ADDR_0;
+        if (weight_write_addr == packet_set_last) begin
+          weight_write_addr_next = packet_set_first;
           weight_write_macro_next = macro_advanced;
         end
       end

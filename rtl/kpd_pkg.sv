@@ -24,6 +24,7 @@ package kpd_pkg;
   localparam int WEIGHT_WORDS = 172;            // per macro, 43 channels of 4 words
   localparam int SCALE_BASE = 172;              // scale set s, word j at SCALE_BASE + 11 s + j
   localparam int SCALE_WORDS = 11;
+  localparam int SCALE_SETS = 3;
 
   // PACKET TYPES
   localparam logic [7:0] TYPE_SIZE = 8'h01;
@@ -57,7 +58,7 @@ package kpd_pkg;
     logic [6:0]  width;
     logic [5:0]  height;
     logic [7:0]  threshold;
-    logic        scale_set;
+    logic [1:0]  scale_set;
     logic        scale_default;
     logic [15:0] frame_number;
     logic        closed;    // no further cell of this frame will come
