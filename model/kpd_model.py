@@ -255,14 +255,14 @@ class Packet:
     known: bool
     count: int = 0
     value: tuple = None
-    target: int = 0
+    scale: np.ndarray = None
+    shift: np.ndarray = None
+    half: int = None
 
 
 class KpdModel:
     def __init__(self):
         self.weights = np.zeros((CHANNELS, INPUTS), dtype=np.int64)
-        self.scale_sets = [np.zeros(CHANNELS, dtype=np.int64) for _ in range(2)]
-        self.shift_sets = [np.zeros(CHANNELS, dtype=np.int64) for _ in range(2)]
         self.config_error = False
         self.packet = None
         self.east = []
@@ -280,9 +280,7 @@ class KpdModel:
         self.width = DEFAULT_WIDTH
         self.height = DEFAULT_HEIGHT
         self.threshold = DEFAULT_THRESHOLD
-        self.scale_valid = False
-        self.scale_next = 0
-        self.scale_last = 0
+        self.scales = None
         self.weights_valid = False
         self.sequence = 0
         self._emit(trailer_record(FLAG_RESET, 0, 0), reset_point=True)
@@ -325,7 +323,9 @@ class KpdModel:
         elif kind == PACKET_THRESHOLD:
             self.threshold = (beat.tdata >> 8) & 0xFF
         elif kind == PACKET_SCALES:
-            packet.target = 1 - self.scale_last
+            # The packet fills a set of its own, which no frame sees before the packet ends exactly.
+            packet.scale = np.zeros(CHANNELS, dtype=np.int64)
+            packet.shift = np.zeros(CHANNELS, dtype=np.int64)
         elif kind == PACKET_WEIGHTS:
             self.weights_valid = False
             if self.frame is not None:
@@ -360,11 +360,15 @@ class KpdModel:
                 channel = scale_channel(b, t)
                 if channel is None:
                     continue
-                self.scale_sets[packet.target][channel] = (word >> (32 * t)) & 0xFFFF
-                self.shift_sets[packet.target][channel] = (word >> (32 * t + 16)) & 0x1F
+                packet.scale[channel] = (word >> (32 * t)) & 0xFFFF
+                packet.shift[channel] = (word >> (32 * t + 16)) & 0x1F
         elif packet.kind == PACKET_WEIGHTS:
-            channel, part = divmod(b, 8)
-            self.weights[channel, 16 * part : 16 * part + 16] = unpack_bytes(word)
+            # Two beats make one SRAM word, written when the second arrives.
+            if b % 2 == 0:
+                packet.half = word
+                return
+            channel, part = divmod(b - 1, 8)
+            self.weights[channel, 16 * part : 16 * part + 32] = unpack_bytes(packet.half) + unpack_bytes(word)
 
     # Size and threshold took effect at their header.
     def _end_packet(self, cut):
@@ -374,8 +378,7 @@ class KpdModel:
         if not exact:
             self.config_error = True
         if packet.kind == PACKET_SCALES and exact:
-            self.scale_next = packet.target
-            self.scale_valid = True
+            self.scales = (packet.scale, packet.shift)
         elif packet.kind == PACKET_WEIGHTS and exact:
             self.weights_valid = True
 
@@ -402,16 +405,15 @@ class KpdModel:
         self._cell(index)
 
     def _start_frame(self):
-        if self.scale_valid:
-            scale = self.scale_sets[self.scale_next].copy()
-            shift = self.shift_sets[self.scale_next].copy()
+        if self.scales is not None:
+            scale, shift = (values.copy() for values in self.scales)
         else:
             scale = np.ones(CHANNELS, dtype=np.int64)
             shift = np.zeros(CHANNELS, dtype=np.int64)
-        # A frame on unity scales still marks the selected set as its own, so a packet writes the other one.
-        self.scale_last = self.scale_next
         flags = FLAG_CONFIG_ERROR if self.config_error else 0
         self.config_error = False
+        if self.packet is not None and self.packet.kind == PACKET_WEIGHTS:
+            flags |= FLAG_WEIGHT_PACKET
         self.frame = Frame(self.sequence, self.width, self.height, self.threshold, scale, shift, flags)
         self.frames.append(self.frame)
         self.sequence = (self.sequence + 1) & 0xFFFF

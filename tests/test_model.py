@@ -9,6 +9,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from kpd_model import (
     EXP_TABLE,
+    FLAG_CONFIG_ERROR,
+    FLAG_WEIGHT_PACKET,
+    PACKET_WEIGHTS,
     SEED_FIRST,
     SEED_TABLE,
     TUSER_FRAME,
@@ -19,10 +22,12 @@ from kpd_model import (
     band_candidates,
     exp2_neg,
     normalize,
+    pack_bytes,
     requantize,
     rne,
     sample_descriptor,
     softmax_scores,
+    unpack_bytes,
 )
 
 
@@ -173,6 +178,81 @@ def check_port(model_class):
     assert [beat.tlast for beat in east] == [False] * 4 + [True] + [False] * 4 + [True]
 
 
+def frame_beats(after=None):
+    beats = []
+    for k in range(32):
+        beats.append(WestBeat(0, TUSER_FRAME if k == 0 else 0, k % 8 == 7))
+        if after is not None:
+            beats += after(k)
+    return beats
+
+
+def scale_data(scale, shift, count, tlast=True):
+    field = scale | shift << 16
+    word = sum(field << (32 * t) for t in range(4))
+    return [WestBeat(word, TUSER_DATA, tlast and k == count - 1) for k in range(count)]
+
+
+def check_scale_packets(model_class):
+    beats = [header(0x01, 2 | 2 << 8), header(0x03, tlast=False)] + scale_data(3, 1, 33)
+    beats += [header(0x03, tlast=False)] + scale_data(5, 2, 20)
+    beats += frame_beats()
+    pending = scale_data(7, 3, 33)
+    spread = [pending[:2]] + [[beat] for beat in pending[2:]]
+    beats += [header(0x03, tlast=False)] + frame_beats(lambda k: spread[k])
+    beats += [header(0x03, tlast=False)] + scale_data(9, 4, 34)
+    beats += frame_beats()
+    beats += [header(0x03, tlast=False)] + scale_data(11, 5, 12, tlast=False) + [header(0x02)]
+    beats += frame_beats()
+    model = model_class()
+    model.run(beats)
+    used = [(set(frame.scale.tolist()), set(frame.shift.tolist())) for frame in model.frames]
+    assert used == [({3}, {1}), ({3}, {1}), ({7}, {3}), ({7}, {3})]
+    errors = [FLAG_CONFIG_ERROR, 0, FLAG_CONFIG_ERROR, FLAG_CONFIG_ERROR]
+    assert [frame.flags & FLAG_CONFIG_ERROR for frame in model.frames] == errors
+
+
+def weight_data(count, value=None, tlast=True):
+    values = [k + 1 if value is None else value for k in range(count)]
+    return [WestBeat(pack_bytes([v] * 16), TUSER_DATA, tlast and k == count - 1) for k, v in enumerate(values)]
+
+
+def check_weight_packets(model_class):
+    data = weight_data(1032)
+    beats = [header(0x01, 2 | 2 << 8), header(PACKET_WEIGHTS, tlast=False)] + data[:40]
+    beats += frame_beats(lambda k: data[40:] if k == 7 else [])
+    beats += [header(PACKET_WEIGHTS, tlast=False)] + weight_data(3, 0, tlast=False) + frame_beats() + [header(0x02)]
+    beats += frame_beats()
+    model = model_class()
+    model.run(beats)
+    assert [frame.flags & FLAG_WEIGHT_PACKET for frame in model.frames] == [FLAG_WEIGHT_PACKET] * 2 + [0]
+
+
+def check_weight_words(model_class):
+    beats = [header(PACKET_WEIGHTS, tlast=False)] + weight_data(1032)
+    beats += [header(PACKET_WEIGHTS, tlast=False)] + weight_data(3, 0, tlast=False) + [header(0x02)]
+    model = model_class()
+    model.run(beats)
+    assert model.weights[0, :32].tolist() == [0] * 32 and model.weights[0, 32:48].tolist() == [3] * 16
+    assert model.weights[1, :16].tolist() == [9] * 16
+
+
+def check_unknown_packets(model_class):
+    close = [WestBeat(0, TUSER_DATA, True)]
+    beats = [header(0x01, 2 | 2 << 8)]
+    beats += [header(0x05, tlast=False), WestBeat(0, TUSER_DATA)] + frame_beats(lambda k: close if k == 0 else [])
+    beats += frame_beats()
+    beats += [header(0xFF, tlast=False), WestBeat(0, TUSER_DATA)] + frame_beats()
+    beats += frame_beats(lambda k: close if k == 12 else []) + frame_beats()
+    cut = [header(0x02)]
+    beats += [header(0x80, tlast=False), WestBeat(0, TUSER_DATA)] + frame_beats(lambda k: cut if k == 10 else [])
+    beats += frame_beats()
+    model = model_class()
+    model.run(beats)
+    errors = [FLAG_CONFIG_ERROR, 0, FLAG_CONFIG_ERROR, 0, 0, FLAG_CONFIG_ERROR, 0]
+    assert [frame.flags & FLAG_CONFIG_ERROR for frame in model.frames] == errors
+
+
 # BROKEN VARIANTS
 def corrupted(table, index):
     values = list(table)
@@ -229,6 +309,42 @@ class ModelWithoutWeightsFlag(KpdModel):
         super()._close(flags)
 
 
+# The scale packet fills the set that the next frame takes, as with two sets and no frame between.
+class ModelScalesInPlace(KpdModel):
+    def _header(self, beat):
+        super()._header(beat)
+        if self.packet is not None and self.packet.scale is not None and self.scales is not None:
+            self.packet.scale, self.packet.shift = self.scales
+
+
+class ModelWeightFlagAtHeader(KpdModel):
+    def _start_frame(self):
+        super()._start_frame()
+        self.frame.flags &= ~FLAG_WEIGHT_PACKET
+
+
+class ModelWeightBeats(KpdModel):
+    def _write(self, packet, word):
+        if packet.kind == PACKET_WEIGHTS:
+            channel, part = divmod(packet.count, 8)
+            self.weights[channel, 16 * part : 16 * part + 16] = unpack_bytes(word)
+        else:
+            super()._write(packet, word)
+
+
+# Unknown packets counted as frame-size packets
+class ModelUnknownCounted(KpdModel):
+    def _header(self, beat):
+        if self.packet is not None and not self.packet.known:
+            self.config_error = True
+        super()._header(beat)
+
+    def _data(self, beat):
+        if self.packet is not None and not self.packet.known:
+            self.config_error = True
+        super()._data(beat)
+
+
 CHECKS = [
     (check_exp_table, EXP_TABLE, corrupted(EXP_TABLE, 5)),
     (check_seed_table, SEED_TABLE, corrupted(SEED_TABLE, 30)),
@@ -241,6 +357,10 @@ CHECKS = [
     (check_selection, band_candidates, selection_strict),
     (check_selection_random, band_candidates, selection_strict),
     (check_port, KpdModel, ModelWithoutWeightsFlag),
+    (check_scale_packets, KpdModel, ModelScalesInPlace),
+    (check_weight_packets, KpdModel, ModelWeightFlagAtHeader),
+    (check_weight_words, KpdModel, ModelWeightBeats),
+    (check_unknown_packets, KpdModel, ModelUnknownCounted),
 ]
 
 NAMES = [check.__name__ for check, _, _ in CHECKS]
