@@ -1,5 +1,6 @@
 import sys
 import time
+from collections import Counter
 from pathlib import Path
 
 import numpy as np
@@ -51,6 +52,11 @@ class Stimulus:
     def __init__(self):
         self.beats = []
         self.pending_reset = None
+        self.marks = {}
+
+    # A mark names the frame that starts next by its place in the model's list of frames.
+    def mark(self, name):
+        self.marks[name] = sum(1 for beat in self.beats if beat.tuser == TUSER_FRAME)
 
     def reset(self, gap=0):
         self.pending_reset = gap
@@ -147,6 +153,12 @@ def random_scales(rng, logit_spread=48.0, descriptor_spread=40.0):
     spread = spread * rng.uniform(0.8, 1.25, CHANNELS)
     scale = np.round(spread * 2.0**shift / accumulator_spread).astype(np.int64)
     return np.clip(scale, 1, 0xFFFF), shift
+
+
+# Each channel at half or twice the given scale, alternately
+def contrasting_scales(scale, shift):
+    step = np.where(np.arange(CHANNELS) % 2 == 0, 1, -1)
+    return scale.copy(), shift + step
 
 
 def random_features(rng, width, height):
@@ -331,16 +343,19 @@ def case_settings():
     stim.threshold(0)
     stim.frame(random_features(rng, 2, 2))
     stim.scales(*sets[1])
+    stim.frame_size(4, 3)
     stim.header(PACKET_SCALES, tlast=False)
-    words = iter(enumerate(scale_words(*sets[2])))
-    placed = [2, 2] + [1] * 29 + [0]
+    words = iter(enumerate(scale_words(*contrasting_scales(*sets[1]))))
+    placed = [2, 2] + [1] * 29
 
     def inside(k):
-        for _ in range(placed[k]):
+        for _ in range(placed[k] if k < len(placed) else 0):
             b, word = next(words)
             stim.data([word], tlast=b == SCALE_BEATS - 1)
 
-    stim.frame(random_features(rng, 2, 2), after=inside)
+    stim.mark("interleaved")
+    stim.frame(random_features(rng, 4, 3), after=inside)
+    stim.frame_size(2, 2)
     stim.frame(random_features(rng, 2, 2))
     stim.scales(*sets[3])
     stim.scales(*sets[4], beats=20)
@@ -353,6 +368,29 @@ def case_settings():
     stim.data(scale_words(*sets[2])[:15], tlast=False)
     stim.threshold(0)
     stim.frame(random_features(rng, 2, 2))
+
+    # three sets held by the next frame and two frames in flight
+    # Frame A is large enough to be still in flight when the fourth packet's header follows the
+    # first cell of frame B, so the header waits for A's trailer. The packet ends after the first
+    # beat of frame C, so C takes the third packet's scales and D the fourth's.
+    spreads = [(44.0, 52.0), (72.0, 24.0), (28.0, 64.0), (60.0, 36.0)]
+    held = [random_scales(rng, logit_spread=a, descriptor_spread=b) for a, b in spreads]
+    fourth = scale_words(*held[3])
+
+    def third_and_fourth():
+        stim.scales(*held[2])
+        stim.header(PACKET_SCALES, tlast=False)
+        stim.data(fourth[:-1], tlast=False)
+
+    stim.frame_size(6, 4)
+    stim.scales(*held[0])
+    stim.mark("held")
+    stim.frame(random_features(rng, 6, 4))
+    stim.scales(*held[1])
+    stim.frame_size(4, 2)
+    stim.frame(random_features(rng, 4, 2), after=after_beat(CELL_BEATS - 1, third_and_fourth))
+    stim.frame(random_features(rng, 4, 2), after=after_beat(0, lambda: stim.data(fourth[-1:])))
+    stim.frame(random_features(rng, 4, 2))
     text = [
         "Frames of 6 x 3, 4 x 2 and 5 x 3 with their own thresholds and alternating scale sets.",
         "Threshold, size and scale packets sent after the first cell of the 4 x 2 frame apply from the",
@@ -366,14 +404,20 @@ def case_settings():
         "second stays open through a whole frame and ends after the 13th beat of the frame after it, and",
         "the third is cut by a threshold header after the 11th beat of the next frame. Only the frame",
         "that starts after an unknown header has flag 3, and the frames after it have none.",
-        "A reset 4,000 cycles after the last beat, once every record before it has left, then 2 x 2",
-        "frames at threshold 0 with scale packets of several spreads: a complete scale packet right after",
-        "a frame, then a second one whose header comes before the next frame and whose 33 data beats are",
-        "spread over that frame, two after each of its first two beats and one after each beat up to the",
-        "31st. That frame keeps the first packet's scales, and the frame after it takes the second's.",
-        "Then a complete packet followed before the next frame by a short one (20 beats), by a long one",
-        "(34 beats) and by one cut by a header after 15 beats. Each of those three frames has flag 3 and",
-        "the complete packet's scales.",
+        "A reset 4,000 cycles after the last beat, once every record before it has left, then frames at",
+        "threshold 0 with scale packets of several spreads. A 2 x 2 frame is followed by a complete scale",
+        "packet and the header of a second, whose 33 data beats are spread over the next frame (4 x 3),",
+        "two after each of its first two beats and one after each beat up to the 31st. The second packet",
+        "has half or twice the first one's scale on every channel, alternately. The 4 x 3 frame keeps",
+        "the first packet's scales, and the 2 x 2 frame after it takes the second's.",
+        "Then 2 x 2 frames after a complete packet followed before the next frame by a short one",
+        "(20 beats), by a long one (34 beats) and by one cut by a header after 15 beats. Each of those",
+        "three frames has flag 3 and the complete packet's scales.",
+        "Last, all three scale sets held: a 6 x 4 frame A takes packet P1, a 4 x 2 frame B takes P2,",
+        "and B's first cell is followed by a complete packet P3 and by P4 up to its last data beat.",
+        "A is still in flight, and B and the next frame hold P2 and P3, so the P4 header waits for A's",
+        "trailer. The last beat of P4 follows the first beat of the 4 x 2 frame C, so C takes P3 and the",
+        "4 x 2 frame D takes P4. Every point of A, B, C and D changes with any other of the four sets.",
     ]
     return stim, text
 
@@ -732,7 +776,7 @@ def lone_peak_score(value):
     return int(scores[0, 0])
 
 
-def check_corners(model):
+def check_corners(model, stim):
     frame = model.frames[0]
     found = {}
     for band, expected in CORNER_BANDS.items():
@@ -830,7 +874,7 @@ def estimate_cycles(beats):
     return cycle + LATENCY_LIMIT
 
 
-def check_stall(model):
+def check_stall(model, stim):
     rows = {}
     for word in point_words(model):
         y = (word >> 32) & 0xFFFF
@@ -842,11 +886,39 @@ def check_stall(model):
         assert sum(1 for y in band_rows if y % 8 < 4) >= 2, (key, band_rows)
 
 
+def point_records(east):
+    records = [tuple(beat.tdata for beat in east[k : k + 5]) for k in range(0, len(east), 5)]
+    return Counter(record for record in records if record[0] & 0xFF == RECORD_POINT)
+
+
+# Point records of the model's run that change when one frame takes other scales
+def changed_points(model, beats, index, scale, shift):
+    class Swapped(KpdModel):
+        def _start_frame(self):
+            super()._start_frame()
+            if len(self.frames) == index + 1:
+                self.frame.scale, self.frame.shift = scale.copy(), shift.copy()
+
+    return sum((point_records(model.east) - point_records(Swapped().run(beats))).values())
+
+
+# Every point of the frame with a scale packet spread over it, and of each frame of the held sets,
+# changes with the scales of the frame after it, or of any other frame of the held sets.
+def check_settings(model, stim):
+    frames = model.frames
+    spread = stim.marks["interleaved"]
+    held = range(stim.marks["held"], stim.marks["held"] + 4)
+    pairs = [(spread, spread + 1)] + [(k, other) for k in held for other in held if other != k]
+    for k, other in pairs:
+        changed = changed_points(model, stim.beats, k, frames[other].scale, frames[other].shift)
+        assert frames[k].count >= 8 and changed == frames[k].count, (k, other, frames[k].count, changed)
+
+
 def point_words(model):
     return [model.east[k].tdata for k in range(0, len(model.east), 5) if model.east[k].tdata & 0xFF == RECORD_POINT]
 
 
-CASE_CHECKS = {"corners": check_corners, "stall": check_stall}
+CASE_CHECKS = {"corners": check_corners, "stall": check_stall, "settings": check_settings}
 
 
 def write_case(name, stim, text):
@@ -873,7 +945,7 @@ def write_case(name, stim, text):
     again = KpdModel().run(read_stimulus(folder / "stimulus.hex"))
     assert [expect_line(b) for b in again] == [expect_line(b) for b in east], name
     if name in CASE_CHECKS:
-        CASE_CHECKS[name](model)
+        CASE_CHECKS[name](model, stim)
     return model
 
 

@@ -8,6 +8,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from kpd_model import (
+    CHANNELS,
     EXP_TABLE,
     FLAG_CONFIG_ERROR,
     FLAG_WEIGHT_PACKET,
@@ -212,6 +213,22 @@ def check_scale_packets(model_class):
     assert [frame.flags & FLAG_CONFIG_ERROR for frame in model.frames] == errors
 
 
+# P1, frame A, P2, frame B with P3 and all but the last beat of P4 after its first cell, frame C with
+# the last beat of P4 after its first beat, frame D
+def check_scale_sets_held(model_class):
+    fourth = scale_data(9, 4, 33)
+    inside = [header(0x03, tlast=False)] + scale_data(7, 3, 33) + [header(0x03, tlast=False)] + fourth[:-1]
+    beats = [header(0x01, 2 | 2 << 8), header(0x03, tlast=False)] + scale_data(3, 1, 33) + frame_beats()
+    beats += [header(0x03, tlast=False)] + scale_data(5, 2, 33)
+    beats += frame_beats(lambda k: inside if k == 7 else [])
+    beats += frame_beats(lambda k: fourth[-1:] if k == 0 else []) + frame_beats()
+    model = model_class()
+    model.run(beats)
+    used = [(set(frame.scale.tolist()), set(frame.shift.tolist())) for frame in model.frames]
+    assert used == [({3}, {1}), ({5}, {2}), ({7}, {3}), ({9}, {4})]
+    assert [frame.flags for frame in model.frames] == [0] * 4
+
+
 def weight_data(count, value=None, tlast=True):
     values = [k + 1 if value is None else value for k in range(count)]
     return [WestBeat(pack_bytes([v] * 16), TUSER_DATA, tlast and k == count - 1) for k, v in enumerate(values)]
@@ -317,6 +334,24 @@ class ModelScalesInPlace(KpdModel):
             self.packet.scale, self.packet.shift = self.scales
 
 
+# Two sets, and a packet writes in place the one that the most recently started frame does not use
+class ModelTwoScaleSets(KpdModel):
+    def __init__(self):
+        self.sets = [(np.ones(CHANNELS, dtype=np.int64), np.zeros(CHANNELS, dtype=np.int64)) for _ in range(2)]
+        self.started = 0
+        super().__init__()
+
+    def _header(self, beat):
+        super()._header(beat)
+        if self.packet is not None and self.packet.scale is not None:
+            self.packet.scale, self.packet.shift = self.sets[1 - self.started]
+
+    def _start_frame(self):
+        super()._start_frame()
+        if self.scales is not None:
+            self.started = next(k for k, (scale, _) in enumerate(self.sets) if scale is self.scales[0])
+
+
 class ModelWeightFlagAtHeader(KpdModel):
     def _start_frame(self):
         super()._start_frame()
@@ -358,6 +393,7 @@ CHECKS = [
     (check_selection_random, band_candidates, selection_strict),
     (check_port, KpdModel, ModelWithoutWeightsFlag),
     (check_scale_packets, KpdModel, ModelScalesInPlace),
+    (check_scale_sets_held, KpdModel, ModelTwoScaleSets),
     (check_weight_packets, KpdModel, ModelWeightFlagAtHeader),
     (check_weight_words, KpdModel, ModelWeightBeats),
     (check_unknown_packets, KpdModel, ModelUnknownCounted),
