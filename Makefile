@@ -249,7 +249,8 @@ OWN_NETLIST_ARGS := --models $(OWN_CELL_MODELS) $(OWN_SRAM_MODEL)
 
 .PHONY: own-checks scan-check xcheck power-check gating-check slvt-check clock-check FORCE
 
-own-checks: scan-check xcheck gating-check slvt-check clock-check power-check floorplan-check-final
+own-checks: scan-check xcheck gating-check slvt-check clock-check power-check floorplan-check-final \
+  latency-check latency-check-netlist
 
 # The path is kept in a file so that a netlist named by OWN_NETLIST rebuilds the simulations even when
 # it is older than the one before.
