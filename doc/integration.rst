@@ -201,7 +201,7 @@ B3          earliest edge at which the first west beat is accepted
 
 A reset of the block alone clears every queue, every frame in flight and the settings (frame size,
 threshold, scale selection and weights-valid flag) to their defaults. The SRAM contents, the weights
-and both scale sets included, survive it.
+and all three scale sets included, survive it.
 
 On the east side, a record that the reset cuts is not completed, so the DSP can be left with up to
 four beats and no ``tlast``. The first record after the reset is the reset record (sequence number 0,
@@ -222,8 +222,9 @@ Configuration after reset
 After a reset the block runs with a frame of 80 x 60 cells, a threshold of 4, and a scale of 1 and a
 shift of 0 on every channel until a complete scale packet arrives. The weights in the SRAMs survive,
 but the weights-valid flag (trailer flag 4) stays clear until a weight packet of exactly 1,032 data
-beats ends. A reset inside a weight packet leaves a mixed weight set, which only a new weight packet
-mends. The NPU should therefore send weights and scales after every reset.
+beats ends. A reset inside a weight packet leaves a mixed weight set, in which the data beats
+written in pairs before the reset are new and the rest, an odd last beat included, are old. Only a
+new weight packet mends it. The NPU should therefore send weights and scales after every reset.
 
 Every packet is a header beat (``s_axis_tuser = 2'b11``, type in byte 0) and its data beats
 (``2'b01``), with ``tlast`` on the last beat of the packet. The layouts are in the interface
@@ -251,8 +252,9 @@ The sequence after a reset:
 
 A frame uses the settings of the packets that ended before its first beat was accepted, and keeps
 them to its trailer. Weight packets belong between frames. One that arrives inside an open frame is
-written after the cells ahead of it are computed and sets that frame's flag 2. A scale header waits
-while both scale sets are in use by frames in flight.
+written after the cells ahead of it are computed and sets that frame's flag 2, as does a weight
+packet that is still open when a frame starts. A scale header waits while the next frame and the two
+frames in flight hold all three scale sets.
 
 Scan
 ----

@@ -57,14 +57,16 @@ A frame is closed when its last cell has been received. It is closed early in tw
 the trailer flags say which:
 
 * A beat with ``tuser = 2'b10`` always starts a new frame. An open frame is closed at the last
-  complete cell before it, and a cell in progress is dropped (flag 0).
+  complete cell before it, and a cell in progress is dropped (flag 0), also when the beat follows
+  the eighth beat of a cell without ``tlast``.
 * A cell whose ``tlast`` comes before its eighth beat, or is missing on it, is dropped when the
   fault is seen (at the short ``tlast``, or at the ninth beat). The frame is closed at the last
   complete cell before it (flag 1).
 
 After a reset, after a frame is closed early by a bad cell, and after a frame is complete,
-feature beats are dropped until the next beat with ``tuser = 2'b10``. Dropped beats are
-accepted with ``tready`` high.
+feature beats are dropped until the next beat with ``tuser = 2'b10``. Dropped feature beats are
+accepted like any other feature beat, so they can wait up to a cell time while both cell buffers
+are full.
 
 Configuration packets
 ---------------------
@@ -82,6 +84,8 @@ Type      Name         Contents                                                 
 ``8'h04`` weights      head weights, INT8                                        1,032      none
 ========= ============ ======================================================== ========== ========
 
+Header bits that the table does not list are ignored.
+
 Settings apply from the next frame: a frame uses the frame size, threshold and scales of the
 packets that ended before its first beat was accepted. A frame in flight keeps its own settings
 to its trailer, however many packets follow it.
@@ -97,10 +101,11 @@ frame to start. The errors are:
 * a data beat outside a packet.
 
 The data beats of a packet of unknown type are dropped up to its ``tlast`` and set no further
-error. Frame size and threshold values take effect at the header, so an extra data beat after them
-only sets the error flag. Feature beats do not end an open packet, and do not count as its data
-beats. A reset clears a pending error. The rest of a packet cut by a reset then arrives as data
-beats outside a packet, which set the error again.
+error. Frame size and threshold values take effect at the header, also for a frame whose first beat
+comes before the packet's ``tlast``, so an extra data beat after them only sets the error flag.
+Feature beats do not end an open packet, and do not count as its data beats. A reset clears a
+pending error. The rest of a packet cut by a reset then arrives as data beats outside a packet,
+which set the error again.
 
 Scales
 ~~~~~~
@@ -111,8 +116,8 @@ Each of the 129 output channels ``c`` has a 16-bit unsigned ``scale`` and a 5-bi
 ``32t + 20`` to ``32t + 16`` the shift of channel ``43m + 4j + t`` for ``t`` = 0 to 3. The
 fourth field of beats 10, 21 and 32 is ignored. Other bits are ignored.
 
-The block holds two scale sets. A packet writes the set that the most recently started frame
-does not use, and the words are written as the beats arrive. Only a packet of exactly 33 data
+The block holds three scale sets. A packet writes a set that neither the next frame nor a frame
+in flight uses, and the words are written as the beats arrive. Only a packet of exactly 33 data
 beats makes that set the one for the next frame. After a reset, and until a complete scale
 packet has been received, frames use a scale of 1 and a shift of 0 on every channel.
 
@@ -125,12 +130,15 @@ heatmap logits (64 is the dustbin) and channels 65 to 128 the 64 descriptor chan
 
 A weight packet is written only after every cell received before its header has been computed,
 so ``s_axis_tready`` stays low for up to two cell times after the header. Cells received after
-the packet use the new weights. Words are written as the beats arrive.
+the packet use the new weights. Two data beats make one word, written when the second arrives, so
+the last beat of a packet cut after an odd number of data beats is not written.
 
-Weight packets belong between frames. A weight packet inside an open frame is handled the same
-way and sets the frame's flag 2. The weights-valid flag (flag 4) is cleared by a reset and by a
-weights header, and set when a weight packet ends with exactly 1,032 data beats. A trailer
-reports the flag as it stood when its frame was closed.
+Weight packets belong between frames. A weight packet inside an open frame is handled the same way
+and sets the frame's flag 2. A frame that starts while a weight packet is open also gets flag 2,
+and a cell received while a weight packet is open is computed with the words written before it. The
+weights-valid flag (flag 4) is cleared by a reset and by a weights header, and set when a weight
+packet ends with exactly 1,032 data beats. A trailer reports the flag as it stood when its frame
+was closed.
 
 Records
 -------
@@ -174,8 +182,8 @@ Flag Meaning
 5    reset record, the first record after a reset
 ==== =====================================================================
 
-Frames are numbered from 0 after a reset, modulo 65,536. The reset record has sequence number
-0, count 0 and only flag 5 set.
+Frames are numbered from 0 after a reset, modulo 65,536. The reset record is a trailer record
+(byte 0 = ``8'h02``) with sequence number 0, count 0 and only flag 5 set.
 
 Order of records
 ----------------
@@ -193,7 +201,8 @@ Latency
 
 With ``m_axis_tready`` held high, the first beat of a band's first record leaves at most 2,048
 cycles after the last beat of the next cell row was accepted, or after the frame's last beat for
-the frame's last band.
+the frame's last band. Each band that a frame closed early sends counts from the last beat of its
+next cell row, not from the beat that closed the frame.
 
 Back-pressure
 -------------
@@ -203,11 +212,14 @@ of the sampler, then stops the head array at the next cell whose score or descri
 still in use, and then holds ``s_axis_tready`` low. ``s_axis_tready`` also falls while:
 
 * a weight header waits for the head array to finish its cells,
-* a scale header waits while both scale sets are in use by frames in flight,
+* a scale header waits while the next frame and the two frames in flight hold all three scale
+  sets,
 * a beat that starts a frame waits while two earlier frames are still in flight (the second
   earlier one has not sent its trailer).
 
-None of these waits depends on further input, so the block cannot deadlock on its own.
+A waiting weight header, scale header or frame start is accepted together with the beat after it
+before ``s_axis_tready`` falls. None of these waits depends on further input, so the block cannot
+deadlock on its own.
 
 Reset
 -----
@@ -219,7 +231,7 @@ reset lasts. With ``rst_n`` first sampled high at edge B0, ``s_axis_tready`` can
 B2, so the first beat is accepted at edge B3 at the earliest.
 
 A reset clears every queue, every frame in flight and the settings (frame size, threshold, scale
-selection and weights-valid flag) to their defaults. The SRAM contents, the weights and both
+selection and weights-valid flag) to their defaults. The SRAM contents, the weights and all three
 scale sets included, survive it. The first record after a reset is the reset record, and a record
 that was cut by the reset is not completed. After a reset the ingress drops feature beats until a
 beat that starts a frame, and configuration data beats until a header.

@@ -25,7 +25,8 @@ One cell moves through seven units, each a module of its own.
    * - ``kpd_ingress``
      - stream port and skid register, packet parser, settings and frame table, two 1,024-bit cell
        buffers, weight and scale writes
-     - one beat a cycle
+     - one feature beat or header a cycle, at best two weight data beats every three cycles and one
+       scale data beat every two
    * - ``kpd_head_array``
      - weight reads, 32 INT8 products a cycle, carry-save sum, INT32 accumulate
      - one channel every 4 cycles, 516 cycles a cell
@@ -41,7 +42,7 @@ One cell moves through seven units, each a module of its own.
      - about 32 cycles a cell
    * - ``kpd_descriptor``
      - descriptor storage, bilinear sampling, L2 norm, INT8 rounding
-     - 53 cycles a point
+     - 53 cycles a point, one more for each descriptor write that meets a read
    * - ``kpd_egress``
      - five-beat records, trailers, reset record
      - one beat a cycle
@@ -86,6 +87,12 @@ frame waits until then, which needs no further input, so it cannot deadlock.
 The entry also records where the frame was closed and its trailer flags. The selection uses the
 close position to end a frame that was closed early.
 
+The entry's scale set is one of three in the weight macros. A scale header takes as its target a
+set that neither the shadow settings nor a live entry selects, so a packet never writes the scales
+of a frame that has started or of the next one. All three are held only when two frames are in
+flight and the next frame has a set of its own, and then the header waits for the older frame's
+trailer, which needs no further input.
+
 Storage and slot ownership
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -99,9 +106,9 @@ Storage and slot ownership
      - Map
    * - ``u_weight_sram_0`` to ``_2``
      - 3
-     - weights, 129 x 128 bytes, and two scale sets
+     - weights, 129 x 128 bytes, and three scale sets
      - macro ``m`` holds channels ``43m`` to ``43m + 42``, four words each, word ``k`` holding input
-       channels ``32k`` to ``32k + 31``; words 172 to 193 hold the two scale sets of the channels
+       channels ``32k`` to ``32k + 31``; words 172 to 204 hold the three scale sets of the channels
        of macro ``m - 1`` (mod 3), four channels a word
    * - ``u_score_sram_0``, ``_1``
      - 2
@@ -131,8 +138,9 @@ Latency
 The limit is 2,048 cycles from the last beat of cell row ``r + 1`` (or the end of the frame) to the
 first beat of band ``r``'s first record, with the egress never stalled. The worst case is the end of
 a frame, where two bands close together. Every step is charged in full. The sampler has four lanes
-and takes 53 cycles a point in steady state, with about 61 cycles from a band's hand-off to its
-first record.
+and takes 53 cycles a point in steady state, plus one for each descriptor write that meets a corner
+read, with about 61 cycles from a band's hand-off to its first record. A cell writes two descriptor
+words, and one cell (two at ``W = 48``) can finish during the eight points.
 
 .. list-table::
    :header-rows: 1
@@ -158,18 +166,18 @@ first record.
      - 10
      - 10
      - 10
-   * - eight points of the upper band, sampled and sent
-     - 424
-     - 424
-     - 424
+   * - eight points of the upper band, sampled and sent, with the descriptor writes that meet them
+     - 426
+     - 426
+     - 428
    * - first point of the last band
      - 61
      - 61
      - 61
    * - total
-     - 2,149
-     - 1,805
-     - 1,461
+     - 2,151
+     - 1,807
+     - 1,465
 
 The softmax needs 93 cycles from the last logit to the score write, and the selection about 32
 cycles a cell, so the table's charges hold with margin.
@@ -182,7 +190,7 @@ The dot width was set from the trial synthesis, with clock gates and the flow's 
 =========== ============ =========================================================
 ``W``       Cells        Note
 =========== ============ =========================================================
-24          66,793       latency budget of 2,149 cycles misses the 2,048 limit
+24          66,793       latency budget of 2,151 cycles misses the 2,048 limit
 32          69,771       chosen
 48          75,082
 =========== ============ =========================================================
@@ -202,7 +210,8 @@ ones off the scan chains. Every other flop resets synchronously or not at all, a
 synchronizer's output also holds ``s_axis_tready`` and ``m_axis_tvalid`` low.
 
 Clock gating is in two levels. A coarse gate near the root of each unit stops its subtree when the
-unit is idle, and fine gates serve register groups under it. Enables come from flops, and the
+unit is idle, and fine gates serve register groups under it. The four descriptor SRAMs are on the
+root clock, not behind their unit's gate. Enables come from flops, and the
 synchronized reset forces every enable on so that the reset reaches gated flops. The requirement is
 90% of flops behind a gate, but the idle budget sets the target. Each ungated flop costs about
 1.6 fJ a cycle, so an idle power of 15% of full load allows only about 300 of them, and we aim at
@@ -221,7 +230,8 @@ registers is moved to that median. A register more than 40 um from its leaf driv
 nearest leaf of the same gate. Both keep the slew at every clock pin under sign-off's 60 ps at TT,
 which is far below Liberty's limit. Subtrees that the builder leaves early are then delayed by
 buffers to the registers' 95th percentile of arrival at SS. The SRAM clock pins are taken off the
-tree while it is built and then hung on buffers of their own unit's subtree, aimed 80 ps ahead of
+tree while it is built and then hung on buffers of their own unit's subtree (of the root clock for
+the descriptor SRAMs), aimed 80 ps ahead of
 the registers' mean arrival at FF. At least 58 ps must remain on the final views, for the macros'
 50 ps input hold and the 8 ps hold uncertainty, and routing and repair take up to 12 ps of it.
 
