@@ -21,6 +21,21 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
 }
 
+# RESET SYNCHRONIZER
+# The placer can leave the first stage beside the rst_n pin and the second in the middle of the die, 92 um
+# apart on one clock leaf, which gave 64 ps of clock slew at TT in run 10's first tree against sign-off's 60 ps. The
+# first stage moves beside the second, which also keeps the wire between the stages short. Detailed
+# placement legalizes it after the timing repair.
+set sync_first [$block findInst {u_reset_sync.stage_1$_DFF_P_}]
+set sync_second [$block findInst {u_reset_sync.stage_2$_DFF_P_}]
+if {$sync_first eq "NULL" || $sync_second eq "NULL"} {
+  error "cts: reset synchronizer stages not found"
+}
+lassign [$sync_second getLocation] sync_x sync_y
+$sync_first setLocation [expr {$sync_x + [[$sync_second getMaster] getWidth]}] $sync_y
+puts [format "cts: reset synchronizer's first stage moved to (%.2f, %.2f)" \
+  [expr {($sync_x + [[$sync_second getMaster] getWidth]) / double($dbu)}] [expr {$sync_y / double($dbu)}]]
+
 # CLOCK TREE
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
