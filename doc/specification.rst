@@ -254,7 +254,9 @@ score SRAM 33 ps after its target through five buffers.
 The RTL is frozen at the RTL of commit ``e45c459``, which the first full pass (run 5) took to a routed
 database. From the freeze the outline is fixed at 239.760 x 199.800 um (47,904 um2), derived from that
 pass's routed cell area of 11,539 um2. Its core of 237.600 x 197.640 um leaves 21,822 um2 beside the
-macros, which those cells fill to 52.9%. Later RTL changes are ECOs on the frozen design.
+macros, which those cells fill to 52.9%. The one RTL change since the freeze, the configuration
+parser's repair of commit ``950fcc7``, adds flops to the ingress and the frame table, so it was laid
+out again from synthesis (run 10) on the same outline, floorplan and flow.
 
 =================== ======= ======= ===============================
 Column, west to east North   South   Pins face

@@ -32,8 +32,11 @@ workload              two back-to-back frames of 80 x 3 cells, the throughput an
 stall                 a DSP stall of 46,000 cycles with points in the upper half of the band
 gaps (two seeds)      random ingress gaps and egress stalls
 settings              back-to-back frames with their own sizes, thresholds and scale sets, settings
-                      sent after a frame's first cell, every configuration error
-weights               a weight packet inside a frame, a reset inside a weight packet, a long packet
+                      sent after a frame's first cell, every configuration error, unknown packets
+                      open across frame starts, a scale packet spread over the next frame, bad
+                      scale packets after a complete one, all three scale sets held
+weights               a weight packet inside a frame, a reset inside a weight packet, a long packet,
+                      a frame that starts inside a weight packet
 reset (two seeds)     resets in mid-cell, in mid-record and inside a packet, reset while idle after a
                       settings change, the first beat after reset
 truncate              frames closed early by a frame start and by short and long cells
@@ -45,7 +48,7 @@ idle                  a long idle stretch, then a small frame
 ===================== =============================================================================
 
 Before every landing CI runs ``signoff`` for the bench, its mutants and coverage. The runs reach 99.6% of
-the RTL's lines and 99.1% of its branches (commit ``e45c459``).
+the RTL's lines and 99.2% of its branches (commit ``91fdbe8``).
 
 Mutants
 -------

@@ -416,3 +416,36 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,697 (53.6%)
      - ``14_run9.rst``
+   * - 10 (first tree)
+     - ``950fcc7``
+     - clock tree, stopped in global route
+     - the ingress repair from synthesis (67,258 cells, placement +24 ps); the tree stage left the reset synchronizer's first stage 92 um from its leaf driver, 64.4 ps of clock slew at TT, so the tree stage moves it beside the second stage first
+     - +2.1
+     - 0.0
+     - +9.9
+     - not run
+     - not routed
+     - not measured
+     - ``15_run10.rst``
+   * - 10
+     - ``ee2f346``
+     - final views
+     - tree stage with the synchronizer's stages together (worst clock slew 41.6 ps), global route without overflow, detailed route clean after eight passes (2 h 30 min), hold ECO of 18 swaps and two routed buffers
+     - +10.5
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 11,826 (54.2%)
+     - ``15_run10.rst``
+   * - 10
+     - ``2887ea9`` final views
+     - sign-off, extracted
+     - SIGNOFF PASS with an empty pending list; setup +4.0 ps on an input path from ``m_axis_tready`` (the flow read +10.5 ps), port register skew 18.8 ps (run 9: 46.4 ps)
+     - +4.0
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 11,826 (54.2%)
+     - ``15_run10.rst``
