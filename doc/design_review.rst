@@ -73,15 +73,15 @@ First round
      - With wide keep-outs and scale shadow registers the channels exceed 60% local density.
      - Scale sets live in spare weight words. Rows reach within about 1 um of the macros and the
        channel widths are derived with keep-outs counted.
-     - trial placement density map, floorplan check in CI; run 9 final views: 53.6% utilization; run
-       7's global route, which run 9 keeps: no overflow (run records 10 and 14)
+     - trial placement density map, floorplan check in CI; run 10 final views: 54.2% utilization,
+       global route without overflow (run record 15)
    * - 9
      - S
      - With 90% of the flops gated the ungated ones alone give an idle power of 27% to 40% of full
        load.
      - Gating target of 97%, with the ungated flops listed.
-     - power script at idle and full load; run 9 final views: idle 3.2% of full load (power reports in
-       ``views/power``, run record 14)
+     - power script at idle and full load; run 10 final views: idle 3.3% of full load (power reports in
+       ``views/power``, run record 15)
    * - 10
      - M
      - At a dot width of 48 the requantizer's rate of one value every 4 cycles is too slow.
@@ -115,20 +115,20 @@ First round
      - Column 5 routed west over column 4 can use only M6, and its pins face column 4's
        obstruction.
      - Columns 4 and 5 face each other across the post channel.
-     - global route congestion map of the trial placement; run 7's global route, which run 9 keeps, no
-       overflow with M6 and M7 under 8% (run records 10 and 14)
+     - global route congestion map of the trial placement; run 10's global route, no overflow with M6
+       and M7 under 9% (run record 15)
    * - 16
      - M
      - An early SRAM clock sized at SS leaves about 7 ps of hold margin at FF.
      - The offset is sized at FF, and hold buffers on the SRAM inputs are budgeted in the channels.
-     - signoff hold at FF, clock tree run record; run 9 final views: SRAMs 72.1 ps ahead at FF and
-       31.5 ps of hold at their inputs (run record 14)
+     - signoff hold at FF, clock tree run record; run 10 final views: SRAMs 74.0 ps ahead at FF and
+       24.7 ps of hold at their inputs (run record 15)
    * - 17
      - M
      - The sign-off tool's utilization counts the macros and reads about 82%.
      - The project's floorplan check reports the specification's definition.
-     - floorplan check in CI; ``make floorplan-check-final`` on run 9's final views, 53.6% (run
-       record 14)
+     - floorplan check in CI; ``make floorplan-check-final`` on run 10's final views, 54.2% (run
+       record 15)
    * - 18
      - M
      - ``rst_n`` falls between edges and a registered ``tready`` completes a beat that the ingress

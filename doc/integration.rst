@@ -3,9 +3,9 @@ Buckram-KPD integration
 
 Buckram-KPD is placed on the chip as one flat ASAP7 hard macro with nine fakeram7_256x256 SRAMs
 inside, clocked at 1.0 GHz at the SS corner. Its outline, fixed at RTL freeze, is 239.760 x 199.800 um.
-Run 9 is the source of every measured figure below: the routed database of run 7, the second full
-pass on that outline, with the hold ECO's 24 threshold swaps and two hold buffers, whose nets alone
-were routed again. The NPU's features arrive on the west edge, keypoint records leave for
+Run 10 is the source of every measured figure below: the RTL with the configuration parser's
+repair, laid out from synthesis on that outline, with the hold ECO's 18 threshold swaps and two hold
+buffers, whose nets alone were routed again. The NPU's features arrive on the west edge, keypoint records leave for
 the DSP on the east edge, and clock, reset and scan come in on the south edge. The north edge has no
 pins.
 
@@ -158,25 +158,25 @@ Clock
 
 The tree runs from the ``clk`` pin through a coarse clock gate for each unit and fine gates below it,
 in BUFx12 and BUFx8 LVT buffers. To the chip, ``clk`` is one sink whose insertion delay is the
-registers' mean arrival. Run 9's final views (flow of commit ``06a1546`` and the hold ECO of
-``e59c811``, extracted) give the following.
+registers' mean arrival. Run 10's final views (RTL of commit ``950fcc7``, flow of ``ee2f346``,
+extracted) give the following.
 
 =========== ========= ========= ========= ========== ==========
 Corner      Minimum   Mean      Maximum   Skew       SRAM mean
 =========== ========= ========= ========= ========== ==========
-SS          448.8 ps  494.2 ps  540.6 ps  91.8 ps    367.9 ps
-TT          332.2 ps  362.4 ps  397.9 ps  65.7 ps    271.1 ps
-FF          267.5 ps  289.5 ps  318.5 ps  51.0 ps    217.5 ps
+SS          483.2 ps  508.6 ps  546.3 ps  63.1 ps    379.2 ps
+TT          349.9 ps  370.1 ps  402.3 ps  52.5 ps    276.5 ps
+FF          275.9 ps  293.2 ps  321.3 ps  45.4 ps    219.2 ps
 =========== ========= ========= ========= ========== ==========
 
-The first four columns are the 13,331 register clock pins and the last is the mean of the nine SRAM
-clock pins, which lead the registers by 72.1 ps at FF so that their inputs meet the SRAMs' 50 ps hold.
+The first four columns are the 13,338 register clock pins and the last is the mean of the nine SRAM
+clock pins, which lead the registers by 74.0 ps at FF so that their inputs meet the SRAMs' 50 ps hold.
 Because the port budgets count from the register mean, the chip's flops at our ports must be clocked
 at that mean. The chip's tree must therefore deliver ``clk`` to our pin ahead of its own sinks by the
-mean of each corner, 494.2 ps at SS, 362.4 ps at TT and 289.5 ps at FF in run 9.
+mean of each corner, 508.6 ps at SS, 370.1 ps at TT and 293.2 ps at FF in run 10.
 
-Sign-off's clock check passes on run 9. The worst clock-pin slew at TT is 34.5 ps in the flow's
-report, against sign-off's 60 ps.
+Sign-off's clock check passes on run 10. The worst clock-pin slew at TT is 30.8 ps by sign-off and
+44.1 ps, at a clock gate of the ingress, in the flow's report, against sign-off's 60 ps.
 
 Reset
 -----
@@ -213,7 +213,7 @@ reset therefore arrives as data beats outside a packet, which are dropped and se
 error flag (flag 3) of the next frame.
 
 The testbench holds ``rst_n`` low for 6 to 13 edges, and a shorter reset is not verified. We ask for
-at least six ``clk`` edges with ``rst_n`` low. On run 9's final netlist the four-state run found no
+at least six ``clk`` edges with ``rst_n`` low. On run 10's final netlist the four-state run found no
 unknown ``s_axis_tready``, ``m_axis_tvalid`` or ``m_axis_tlast`` in the 398 edges after reset.
 
 Configuration after reset
@@ -267,14 +267,13 @@ the SRAMs. ``scan_en`` must be low in functional mode.
 ========= =======
 Chain     Flops
 ========= =======
-0         1,667
-1 to 7    1,666
+0 to 7    1,667
 ========= =======
 
-The lengths are those of run 9. The stitching splits the scan flops by position into eight strips
-from west to east, and the first ``total mod 8`` chains take one flop more. Run 9 has 13,331 flops,
-of which 13,329 are scan flops, so chain 0 carries the extra flop. Run 9's scan check reported eight
-chains of 1,666 and 1,667 flops that shift, with chain 0 inverting and the others not. Each chain climbs the west half of its strip and comes
+The lengths are those of run 10. The stitching splits the scan flops by position into eight strips
+from west to east, and the first ``total mod 8`` chains take one flop more. Run 10 has 13,338 flops,
+of which 13,336 are scan flops, so every chain has 1,667. Run 10's scan check reported eight chains
+of 1,667 flops that shift, all of them inverting. Each chain climbs the west half of its strip and comes
 back down the east half. After the clock tree each chain keeps its flops and its ends, and its
 interior is reordered so that flops on one clock leaf follow each other.
 
@@ -294,8 +293,7 @@ while the clock runs at the 10 ns test period, and it must settle within that pe
 
 The capture edge runs the block from the shifted state with the SRAMs enabled, so it can write SRAM
 words. On run 5's final netlist the scan check saw no word change during shift and 3 of 2,304 known
-words change after capture, and run 9's saw no word change during shift and 3 words change after
-capture. After a scan test the block needs a reset, and weights and scales must
+words change after capture, and run 10's saw no word change during shift or after capture. After a scan test the block needs a reset, and weights and scales must
 be loaded again.
 
 Power grid and IR drop
@@ -333,9 +331,9 @@ VSS     13.58 + 50 ``k``    13.58 + 50 ``j``
 ======= =================== ===================
 
 The budget is a static drop of 3% per rail, 21 mV of the 0.7 V supply, at TT and at the power of
-sign-off's workload. Each SRAM is taken at its power under that workload, 2.75 to 3.04 mW on run 9,
-which covers the 2 mW that the specification plans for each macro. Run 9 drops 1.66% on VDD
-(11.6 mV) and 1.53% on VSS (10.7 mV), with the worst points in the head channel beside the west
+sign-off's workload. Each SRAM is taken at its power under that workload, 2.75 to 3.04 mW on run 10,
+which covers the 2 mW that the specification plans for each macro. Run 10 drops 1.63% on VDD
+(11.4 mV) and 1.56% on VSS (10.9 mV), with the worst points in the head channel beside the west
 weight SRAMs. On this grid most of the drop builds up in the M6 and M7 straps between the pads, and
 little in the M9 strap under them. This is the block's own drop, and the chip's grid above M9 adds its share.
 
@@ -347,34 +345,34 @@ whether or not the macro is enabled, and 128.9 uW of leakage. At 1 GHz that is a
 and about 25 mW for the nine. The specification takes each SRAM at 2 mW for IR drop, so the Liberty
 figure is the larger.
 
-Run 9's sign-off power under sign-off's workload is 40.6 mW, of which 25.4 mW are the SRAMs. The
-project's own power reports (``views/power``) read the standard cells at TT as 15.25 mW at full load
-(clock network 4.29, sequential 4.06, combinational 6.89 mW), 8.26 mW at half load and 0.49 mW idle.
-The SRAMs read 25.4 mW at full load and 11.9 mW idle there, since the descriptor SRAMs' clock is not
-gated.
+Run 10's sign-off power under sign-off's workload is 40.7 mW, of which 25.4 mW are the SRAMs. The
+project's own power reports (``views/power``) read the standard cells at TT as 15.30 mW at full load
+(clock network 4.29, sequential 4.13, combinational 6.88 mW), 8.26 mW at half load and 0.51 mW idle.
+The SRAMs read 25.4 mW at full load and 11.9 mW idle there, 11.3 mW of it in the four descriptor
+SRAMs, which are on the root clock. The idle and half-load limits apply to the standard cells.
 
 Limits and open items
 ---------------------
 
-Run 9's final views are signed off: ``signoff`` ended in SIGNOFF PASS with nothing on the pending
-list. Two margins are thin:
+Run 10's final views are signed off: ``signoff`` ended in SIGNOFF PASS with nothing on the pending
+list. Setup is the thin margin:
 
-* Setup has 6.7 ps to spare at SS, by sign-off on run 9. Hold has 10.05 ps at FF, on a scan link
-  inside the softmax; the hold ECO widened it from run 7's 2.3 ps with a 10 ps target, and the path
-  from ``scan_in[7]`` that led on run 8 has a hold buffer.
-* Port registers lie within 46.4 ps of the mean arrival at SS, against 50 ps.
+* Setup has 4.0 ps to spare at SS, by sign-off on run 10, on the path from ``m_axis_tready`` into the
+  egress's output registers. Hold has 10.0 ps at FF; the hold ECO widened it from 4.9 ps with a
+  10 ps target.
+* Port registers lie within 18.8 ps of the mean arrival at SS, against 50 ps.
 
 Limits that stay:
 
 * The SRAMs have a typical view only, and their delays carry a 10% derate each way.
 * The kit has no antenna rules, so antenna is not checked on the block or at its pins.
-* A scan capture can change SRAM words (3 words on run 5, run 8 and run 9).
-* Equivalence of 4 of 42,752 compare points rests on 20,000 random cycles.
+* A scan capture can change SRAM words (3 words on run 5, run 8 and run 9, none on run 10).
+* Equivalence of 4 of 42,773 compare points rests on 20,000 random cycles.
 * The chain orders, their polarities and the exact pin coordinates are not in the repository. They
   come from the final netlist (``make scan-check``) and the final DEF of each run.
 * A change of cells between the kit's threshold flavors moves no wire. An ECO that adds cells routes
   only their nets, with every other net held as special wires, and copies the new wires into the
-  routed database: on run 9 two hold buffers' four nets routed in about a minute and every other net
-  kept its wire (run record 14). The held wires cannot move, so an ECO in a full region may not
+  routed database: on runs 9 and 10 two hold buffers' four nets routed in one to two minutes and every
+  other net kept its wire (run records 14 and 15). The held wires cannot move, so an ECO in a full region may not
   find room; with every net loaded instead, this OpenROAD's router took 35 to 37 minutes a pass on
   this block (run record 12).

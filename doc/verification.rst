@@ -80,18 +80,18 @@ Own checks
 ----------
 
 Each check below is the project's own, covers something that ``signoff`` does not measure, and was
-seen to fail once on a bad input. The figures are from run 9's final views (flow of commit
-``06a1546``, hold ECO of ``e59c811``). The checks that confirm a figure of the requirements also have a fault in
+seen to fail once on a bad input. The figures are from run 10's final views (RTL of commit
+``950fcc7``, flow of ``ee2f346``). The checks that confirm a figure of the requirements also have a fault in
 ``signoff/kpd.toml`` (``tests/faults``), which ``signoff``'s faults check plants in a copy of the
 project. On runs 7, 8 and 9 the release run (``--release``) planted all seven, the power,
-clock and scan faults among them, and caught each.
+clock and scan faults among them, and caught each; it has not been run on run 10.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 30 46
 
    * - Check
-     - Run 9 final views
+     - Run 10 final views
      - Seen failing on
    * - ``scripts/check_constraints.tcl``
      - pass (CI placement)
@@ -99,48 +99,48 @@ clock and scan faults among them, and caught each.
        unconstrained endpoints); run 1's placed database, whose repair buffers were not on the
        supplies (34,574 pins); run 3's CI placement, where ``rst_n`` had no input delay
    * - ``scripts/check_floorplan.tcl`` (``make floorplan-check-final``)
-     - every item passes, utilization 53.6% (53 +/- 2%)
+     - every item passes, utilization 54.2% (53 +/- 2%)
      - a database with ``s_axis_tdata[0]`` moved to the north edge; run 5's own utilization (50.5%);
        a copy with 10% of the gate area removed (48.4%)
    * - ``make latency-check``
-     - worst band 1,533 cycles (workload), 1,476 (gaps), 1,427 (settings), 1,027 (half load) on the
-       RTL and on run 9's final netlist; the stall case reported apart
+     - worst band 1,533 cycles (workload and settings), 1,476 (gaps), 1,027 (half load) on the RTL
+       and on run 10's final netlist; the stall case reported apart
      - an event log with one band's records held back (2,049 cycles), a band without its records, and
        truncated, empty, unparsed and absent logs (``make latency-check-bad``)
    * - ``make scan-check``
-     - eight chains of 1,666 and 1,667 flops; no SRAM word changed during shift
+     - eight chains of 1,667 flops; no SRAM word changed during shift or after capture
      - a netlist with one scan enable tied low and one SRAM enable tied high; wrong expected lengths
        and polarities; a chain rewired to skip a flop
    * - ``make xcheck``
      - no unknown ``s_axis_tready``, ``m_axis_tvalid`` or ``m_axis_tlast`` at 398 edges after reset
      - a netlist whose ``m_axis_tvalid`` buffer reads an undriven net
    * - ``make power-check``, ``make power-views``
-     - 15.25 mW full, 8.26 mW half, 0.49 mW idle (standard cells at TT, extracted); idle 3.2% and
-       half 54.2% of full load; reports in ``views/power``
+     - 15.30 mW full, 8.26 mW half, 0.51 mW idle (standard cells at TT, extracted); idle 3.3% and
+       half 54.0% of full load; reports in ``views/power``
      - the full and half activity files swapped (195.6%); idle activity with every gate open
        (148.6% on a placed database); a spoilt report figure and a spoilt activity file
        (``make power-views-bad``)
    * - ``make gating-check``
-     - 13,328 of 13,331 flops (99.98%) behind a gate; ungated: ``u_ingress.input_ready`` and the two
+     - 13,335 of 13,338 flops (99.98%) behind a gate; ungated: ``u_ingress.input_ready`` and the two
        reset synchronizer stages
      - a netlist with every softmax flop on the root clock (85.0%); every clock gate bypassed (0%)
    * - ``make slvt-check``
-     - 148 of 74,962 cells (0.20%)
+     - 85 of 77,074 cells (0.11%)
      - a database with every third cell swapped to SLVT (33.3%)
    * - ``make clock-check``
-     - SRAMs ahead of the registers' mean at FF by 72.1 ps on average and 68.5 ps at the latest (at
+     - SRAMs ahead of the registers' mean at FF by 74.0 ps on average and 62.2 ps at the latest (at
        least 58)
      - run 5's final views (54.2 ps); SRAM clock buffers swapped for delay cells (-44.3 ps)
    * - ``make liberty-check``
-     - 16 figures at each corner within 2 ps or 1%, the largest difference 1.5 ps
+     - 16 figures at each corner within 2 ps or 1%, the largest difference 1.65 ps
      - a model with one arc scaled by 1.1, a dropped hold arc, another corner's file and a missing
        file
    * - ``flow/scripts/eco_route.py``, the hold ECO's route session
-     - 4 nets routed with no marker; all 76,415 held nets unchanged against ``5_4_eco.odb``, opcode by
-       opcode (run 9)
+     - 4 nets routed with no marker; all 78,510 held nets unchanged against ``5_4_eco.odb``, opcode by
+       opcode (run 10)
      - a copy of ``5_4_eco.odb`` in which one held net has lost its wire (``make hold-eco-bad``)
    * - ``tests/test_model.py``
-     - 87 tests pass
+     - 97 tests pass
      - broken variants of the model, corrupted table entries
    * - testbench checks
      - every run passes
@@ -156,4 +156,4 @@ sequential models ran at about 140 cycles a second on this netlist, and the kit'
 other cell. The scan check compares 64 bits a chain to stay near ten minutes.
 
 ``signoff``'s gate-level simulation passed all twelve runs from three random starts and from all ones
-on the synthesized netlist and on run 9's final netlist.
+on the synthesized netlist and on run 10's final netlist.

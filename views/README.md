@@ -6,9 +6,9 @@ from the final database (`build/flow/final/kpd.odb`) and its extraction into `bu
 text views are committed here unchanged. Sign-off compares each committed view with the one just
 built. Pins, power grid and port timing are described in the integration document.
 
-The views are those of run 9's final database (run 7's flow of commit `06a1546` and the hold ECO of
-`e59c811`, which swapped 24 cells to their RVT twins and added two hold buffers; views committed in
-`297bb35`), on which `signoff` ended in SIGNOFF PASS. Figures that rest on the SRAM's typical-only
+The views are those of run 10's final database (RTL of commit `950fcc7` laid out from synthesis
+with the flow of `ee2f346`, whose hold ECO swapped 18 cells to their RVT twins and added two hold
+buffers; views committed in `2887ea9`), on which `signoff` ended in SIGNOFF PASS. Figures that rest on the SRAM's typical-only
 view are estimates.
 
 ## Files
@@ -24,7 +24,7 @@ view are estimates.
 `kpd.v.gz` is the logical netlist without taps, decaps and fillers, compressed with `gzip -n`.
 `make views` also writes the following, which the repository does not keep because of their size: the
 GDS (105 MB, a copy of the final rule's), the physical netlist `kpd_physical.v` with every cell and
-its supply pins (19 MB), and `kpd_ss.spef`, `kpd_tt.spef` and `kpd_ff.spef` (125 MB each, equal, since
+its supply pins (19 MB), and `kpd_ss.spef`, `kpd_tt.spef` and `kpd_ff.spef` (126 MB each, equal, since
 the kit has one set of extraction rules). They are rebuilt from the committed files by `make final
 views`.
 
@@ -70,7 +70,7 @@ models read the flow's constraints, in which `scan_en` is free, so that every po
 - The models carry no derates and no uncertainty. The top applies its own.
 - Clock-to-output is a table over the load at the port, and only the latest value is kept, which
   hold at the top reads too. The wire of the port net inside the block is left out, so the arc
-  reads slightly early, by up to 1.5 ps on run 9's final views.
+  reads slightly early, by up to 1.65 ps on run 10's final views.
 - The arcs of `scan_en` are single-cycle figures. The top must give it the block's ten-cycle
   multicycle path. `rst_n` has a setup arc only.
 - `VDD` and `VSS` appear as plain inputs without arcs.
@@ -78,8 +78,8 @@ models read the flow's constraints, in which `scan_en` is free, so that every po
 `make liberty-check` compares each model with the block's own flat timing in OpenSTA at the same
 corner, with the same parasitics and no derates: setup and hold of `s_axis_tvalid` and
 `s_axis_tdata[0]`, clock-to-output of `m_axis_tvalid` and `m_axis_tdata[0]` at the SDC's 10 fF, and
-the clock latency. Each figure must agree within 2 ps or 1%, whichever is larger. On run 9's final
-views all 16 figures agree at SS, TT and FF, the largest difference being 1.5 ps.
+the clock latency. Each figure must agree within 2 ps or 1%, whichever is larger. On run 10's final
+views all 16 figures agree at SS, TT and FF, the largest difference being 1.65 ps.
 
 ## Abstract
 
