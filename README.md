@@ -116,8 +116,9 @@ Release 1.2 is the last release and holds the earlier RTL (commit `e45c459`) wit
 its record is `runs/14_run9.rst`. Run 10 replaces it in this repository and is signed off, but
 `signoff run --release` has not been run on it.
 
-CI (`.ci/run`) passed on commit `d488519` in a fresh clone with an empty environment and HOME (34
-checks, 16.5 minutes, beside the flow's placement stages).
+CI (`.ci/run`) passed on commit `e136223` in a fresh clone with an empty environment and HOME (34
+checks, 17 minutes, beside the own checks), and before it on `d488519` (16.5 minutes, beside the
+flow's placement stages). The commits after `e136223` change only the documents.
 
 ## Using it
 
