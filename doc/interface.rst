@@ -129,7 +129,9 @@ beat is the weight from input channel ``16 (b mod 8) + j``, INT8. Channels 0 to 
 heatmap logits (64 is the dustbin) and channels 65 to 128 the 64 descriptor channels.
 
 A weight packet is written only after every cell received before its header has been computed,
-so ``s_axis_tready`` stays low for up to two cell times after the header. Cells received after
+so ``s_axis_tready`` stays low for up to two cell times after the header, and at ``W`` = 48 longer
+after a frame closed early inside a row, while the head array waits for storage that the closed
+frame still holds. Cells received after
 the packet use the new weights. Two data beats make one word, written when the second arrives, so
 the last beat of a packet cut after an odd number of data beats is not written.
 
@@ -209,7 +211,10 @@ Back-pressure
 
 Nothing is dropped or overwritten when the DSP stalls. The block holds two selected bands ahead
 of the sampler, then stops the head array at the next cell whose score or descriptor storage is
-still in use, and then holds ``s_axis_tready`` low. ``s_axis_tready`` also falls while:
+still in use, and then holds ``s_axis_tready`` low. The head array also stops at such a cell, with
+the DSP ready, after a frame closed early inside its last row: the next frame's first cells take
+that frame's score and descriptor storage, and wait until its last band has been sampled.
+``s_axis_tready`` also falls while:
 
 * a weight header waits for the head array to finish its cells,
 * a scale header waits while the next frame and the two frames in flight hold all three scale

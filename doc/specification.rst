@@ -65,7 +65,9 @@ channels at once with ``L`` lanes each, ``W = G x L``.
 =========== ===== ===== ================= ====================== =======================
 
 Four cameras at 60 frames/s allow 4.17 ms a frame, so every width meets the rate. A cell takes
-``129 x 128 / W`` cycles with no idle slot between cells, also across row and frame boundaries.
+``129 x 128 / W`` cycles with no idle slot between cells, also across row and frame boundaries,
+except after a frame closed early inside its last row: the next frame's first cells wait until
+that frame's last band has been sampled (interface document, Back-pressure).
 
 At ``G = 1`` the three weight macros are read in turn (output channel ``c`` lives in macro
 ``c / 43``), and a 3:1 multiplexer with an AND for operand isolation feeds the weight register. At
@@ -258,15 +260,15 @@ macros, which those cells fill to 52.9%. The one RTL change since the freeze, th
 parser's repair of commit ``950fcc7``, adds flops to the ingress and the frame table, so it was laid
 out again from synthesis (run 10) on the same outline, floorplan and flow.
 
-=================== ======= ======= ===============================
+==================== ======= ======= ===============================
 Column, west to east North   South   Pins face
-=================== ======= ======= ===============================
-1                   W0      W1      east, into the head channel
-2                   W2      free    west, into the head channel
-3                   S0      S1      west, into the score channel
-4                   D0      D1      east, into the post channel
-5                   D2      D3      west, into the post channel
-=================== ======= ======= ===============================
+==================== ======= ======= ===============================
+1                    W0      W1      east, into the head channel
+2                    W2      free    west, into the head channel
+3                    S0      S1      west, into the score channel
+4                    D0      D1      east, into the post channel
+5                    D2      D3      west, into the post channel
+==================== ======= ======= ===============================
 
 The head channel between columns 1 and 2 holds the ingress, cell buffers and head array, the score
 channel between columns 2 and 3 the requantizer, softmax and selection, and the post channel between

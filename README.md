@@ -58,14 +58,14 @@ on the same views. Every figure below is from run 10's final views unless it nam
 ## Closed and open
 
 Closed:
-- RTL of every unit, one module per file, with two-level clock gating and scan ports; RTL freeze,
-  and since then the configuration parser's repair (commit `950fcc7`): three scale sets, of which a
-  scale packet writes one that neither the next frame nor a frame in flight uses; flag 2 for a frame
-  that starts while a weight packet is open; and unknown packet types, whose data beats and cut set
-  no error.
+- RTL of every unit, one module per file, with two-level clock gating and scan ports. The
+  configuration parser keeps three scale sets, of which a scale packet writes one that neither the
+  next frame nor a frame in flight uses; it gives flag 2 to a frame that starts while a weight packet
+  is open; and it gives unknown packet types a kind of their own, whose data beats and cut set no
+  error.
 - Reference model, ten generated cases and the self-checking bench with twelve runs. The settings
-  and weights cases hold a test for each of the three parser faults; each fails on the RTL before
-  `950fcc7` and passes on it (commits `b194e60`, `91fdbe8`).
+  case covers unknown packet types, scale packets spread over a frame, short, long and cut, and all
+  three scale sets held; the weights case covers a frame that starts while a weight packet is open.
 - Sign-off of run 10's final views: every check of `signoff` passes, with an empty pending list.
 - Hold margin: the hold-ECO stage swaps the cells on paths under 10 ps of hold to their RVT twins on
   the routed database, with setup guarded, and buffers each endpoint still under 10 ps, routing only
@@ -81,7 +81,8 @@ Closed:
 - The project's own checks on the final views, all run by `make own-checks` and so by `make
   signoff`: scan shift, four-state run, power at three loads with their reports and activity, gated
   flop share, SLVT share, SRAM clock offset and utilization, and band latency on the RTL and the
-  final netlist. Each of these has a fault in `signoff/kpd.toml` that makes it fail.
+  final netlist. Each of these but the four-state run has a fault in `signoff/kpd.toml` that makes it
+  fail.
 - The hand-off views in `views/` (LEF, timing models at three corners, SDC by mode, final netlist,
   power reports), each text view equal to a fresh build by signoff's rebuilt check, and the timing
   models within 1.7 ps of the block's flat timing at every corner (`make liberty-check`).
