@@ -83,8 +83,8 @@ Each check below is the project's own, covers something that ``signoff`` does no
 seen to fail once on a bad input. The figures are from run 10's final views (RTL of commit
 ``950fcc7``, flow of ``ee2f346``). The checks that confirm a figure of the requirements also have a fault in
 ``signoff/kpd.toml`` (``tests/faults``), which ``signoff``'s faults check plants in a copy of the
-project. On runs 7, 8 and 9 the release run (``--release``) planted all seven, the power,
-clock and scan faults among them, and caught each; it has not been run on run 10.
+project. The release run (``--release``) on run 10's rebuilt final views planted all seven, the
+power, clock and scan faults among them, and caught each, as on runs 7, 8 and 9.
 
 .. list-table::
    :header-rows: 1

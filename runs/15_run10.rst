@@ -130,15 +130,13 @@ record check wrote 18 figures to ``runs/signoff.csv``.
 
 .. code-block:: text
 
-slack | setup/func/SS | 0.004023 ns (at least 0), m_axis_tready to
-u_egress.m_axis_tdata[56]$_DFFE_PP_/D slack | hold/func/FF | 0.010024 ns (at least 0),
-u_select.buffer_head[110]$_DFF_P_/QN to u_select.window[622]$_DFF_P_/D clocks | port_skew/func/SS/clk
-| 0.018844 ns (at most 0.05), u_reset_sync.stage_2$_DFF_P_/CLK at 0.5274, mean 0.5086; 0 of 440 port
-registers over clocks | slew/func/TT | 30.782 ps (at most 60),
-u_requant.product_channel[5]$_DFF_P_/CLK; 0 of 13338 pins over ir | drop/VDD | 1.6349 % (at most 3),
-11.4 mV at sram_clock_buffer_17 (36.18, 115.29) ir | drop/VSS | 1.5603 % (at most 3), 10.9 mV at
-u_head_array.multiplicand[187]$_DFF_P_ (36.801, 135) power | total | 40.67 mW on the run
-test=workload, mode func, corner TT
+    slack | setup/func/SS | 0.004023 ns (at least 0), m_axis_tready to u_egress.m_axis_tdata[56]$_DFFE_PP_/D
+    slack | hold/func/FF | 0.010024 ns (at least 0), u_select.buffer_head[110]$_DFF_P_/QN to u_select.window[622]$_DFF_P_/D
+    clocks | port_skew/func/SS/clk | 0.018844 ns (at most 0.05), u_reset_sync.stage_2$_DFF_P_/CLK at 0.5274, mean 0.5086; 0 of 440 port registers over
+    clocks | slew/func/TT | 30.782 ps (at most 60), u_requant.product_channel[5]$_DFF_P_/CLK; 0 of 13338 pins over
+    ir | drop/VDD | 1.6349 % (at most 3), 11.4 mV at sram_clock_buffer_17 (36.18, 115.29)
+    ir | drop/VSS | 1.5603 % (at most 3), 10.9 mV at u_head_array.multiplicand[187]$_DFF_P_ (36.801, 135)
+    power | total | 40.67 mW on the run test=workload, mode func, corner TT
 
 .. list-table:: Sign-off, run 9 against run 10
    :header-rows: 1
@@ -172,8 +170,16 @@ test=workload, mode func, corner TT
      - 11,826 um2
 
 Sign-off reads 6.5 ps less setup slack than the flow on the worst path, an input path from
-``m_axis_tready``, whose port budget counts from the registers' mean clock arrival; the cause of the
-difference was not looked into. The port registers lie within 18.8 ps of the mean, against 46.4 ps on
+``m_axis_tready`` into ``u_egress.m_axis_tdata[56]``. The two reports (the flow's
+``final_setup_ss.rpt`` and sign-off's ``timing/func/SS/setup.rpt`` of the rebuild below) agree on
+every stage of the data path (371.2 ps from the port) and of the capture clock, and differ only in the
+register that the port budget counts from. ``at_mean_arrival`` takes the register whose arrival lies
+nearest the mean at every loaded corner at once, by its largest offset over those corners. The flow's
+final report loads SS, TT and FF in one session and takes ``u_softmax.score_data[262]``, at 539.1 ps
+at SS; sign-off times SS alone and takes ``u_ingress.g_buffer[0].g_slot[1].slot_data[84]``, at 545.6
+ps. The input delay, and so the data arrival, is 6.5 ps later by sign-off. The flow's repair and its
+reports judge every port path against that three-corner register, so sign-off can read port paths up
+to a few picoseconds either way. The port registers lie within 18.8 ps of the mean, against 46.4 ps on
 run 9. The SRAM paths (``run10_sram_paths.txt``) have 28.4 ps of setup at SS into
 ``u_descriptor.u_desc_sram_3`` and 24.7 ps of hold at FF into ``u_head_array.u_weight_sram_1``, run
 9's 26.8 and 31.5 ps.
@@ -191,5 +197,51 @@ power at TT of 15.30, 8.26 and 0.51 mW at full, half and idle load (54.0% and 3.
 and on the final netlist. ``make liberty-check`` found every timing model within 1.65 ps of the
 block's flat timing.
 
-Not run on run 10: ``signoff run --release`` with the faults of the own checks, and a rebuild from
-the committed files in a fresh folder.
+Rebuild on a new machine
+------------------------
+
+The whole flow ran again on a new machine from the committed files at commit ``6c52ee5`` (the
+documents' commit ``cfa2166`` changes no input of the flow), in an empty build folder, with ``make cts
+FLOW_THREADS=12`` and then ``make final FLOW_THREADS=14``, nothing else heavy beside it after the first
+quarter hour (CI ran beside synthesis and placement). Synthesis gave 67,258 cells again and placement
++24.0 ps, the tree stage moved the synchronizer's first stage to (100.33, 93.69) um and read 41.6 ps of
+worst slew, and global route repaired to hold 12.0 ps at FF. The detailed route's passes ended with
+run 10's marker counts:
+
+.. code-block:: text
+
+    pass  tiles           time      markers after it   processor time
+    0     full            13.1 min   21,054            2 h 44 min
+    1     full            18.9 min    2,827            3 h 56 min
+    2     full            15.1 min    1,880            2 h 55 min
+    3     markers          9.6 min       93            1 h 45 min
+    4     guide tiles     10.7 min       16              14 min
+    5     guide tiles      1.9 min       14               3 min
+    6     guide tiles      1.8 min       14               2 min
+    7     stubborn tiles   4.8 min        0              58 min
+
+Detailed routing took 1 h 16 min (run 10: 2 h 30 min), with a peak of 32.1 GB by the router's count, and pin access 1.9 min.
+The router's work was the same; this machine ran it faster. The setup ECO and the hold ECO repeated
+run 10's (18 RVT swaps, two buffers, four nets routed in 59 s with no marker and all 78,510 held nets
+unchanged), and the final report read setup +10.5 ps at SS and hold +10.0 ps at FF. From synthesis to
+GDS the rebuild took about 2 h.
+
+The final database gives the same digest as run 10's in the power reports' inputs
+(``35ebe316...``), and so does the final netlist (``c1e1bce7...``). The flow's worst setup, worst hold
+and clock excerpts of run 10 appear word for word in the rebuilt reports. ``make views`` gave LEF,
+timing models, SDC and netlist byte-identical to the committed views. The SPEF differs in its
+``*DATE`` line, and the rebuilt power reports in views/power differ from run 10's only in the SPEF's
+digest; their figures are unchanged, and the committed reports stay run 10's.
+
+Release run
+-----------
+
+``signoff run signoff/kpd.toml --release`` ran on the rebuilt final views at commit ``cfa2166`` with
+nine jobs, beside ``make power-views`` and ``make -k own-checks``, and ended in SIGNOFF PASS in 56
+minutes: 31 checks pass, and frozen, antenna and levels are not applicable. The seven faults of the
+own checks were planted and caught (2,022 s), the rebuilt check found the seven committed views equal
+to the built ones, and the record check found all 20 figures within 2% of ``runs/signoff.csv``; they
+are run 10's figures (setup +4.0 ps, hold +10.0 ps, 40.7 mW, 11,826 um2). ``make -k own-checks``
+passed every target on the same views with run 10's figures, the band latency of the final netlist
+included (1,533 cycles at worst, equal to the RTL's), and ``make liberty-check`` found every timing
+model within 1.65 ps of the block's flat timing at each corner.

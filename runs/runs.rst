@@ -449,3 +449,25 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,826 (54.2%)
      - ``15_run10.rst``
+   * - 10 (rebuild)
+     - ``6c52ee5``
+     - whole flow on a new machine, final views
+     - every stage from synthesis again in an empty folder: run 10 byte for byte (final database, netlist and views; SPEF apart from its date), the same router markers pass by pass in 1 h 16 min against 2 h 30 min
+     - +10.5
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 11,826 (54.2%)
+     - ``15_run10.rst``
+   * - 10
+     - ``cfa2166`` rebuilt final views
+     - release sign-off
+     - ``--release``: SIGNOFF PASS, all seven faults of the own checks caught, figures within 2% of the record; the 6.5 ps between the flow's and sign-off's setup traced to the port budget's reference register
+     - +4.0
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 11,826 (54.2%)
+     - ``15_run10.rst``

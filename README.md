@@ -30,7 +30,10 @@ hold buffers' four nets with every other net held as it was.
 `signoff run signoff/kpd.toml --record` ran in full on run 10's final views at commit `2887ea9`
 (both modes, SS, TT and FF, extracted parasitics) and ended in SIGNOFF PASS: 30 checks pass, and frozen, antenna, levels and record are not applicable
 (`runs/15_run10.rst`, `runs/signoff.csv`). `signoff/pending` is empty. The project's own checks pass
-on the same views. Every figure below is from run 10's final views unless it names another source.
+on the same views. Release 1.3 is run 10: the whole flow ran again from the committed files on a new
+machine and gave the same final database, netlist and views byte for byte, and `signoff run
+signoff/kpd.toml --release` on those views at commit `cfa2166` ended in SIGNOFF PASS, with the seven
+faults of the own checks caught and every recorded figure within 2%. Every figure below is from run 10's final views unless it names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -90,36 +93,44 @@ Closed:
   run 6): the M6 and M7 straps carry most of it and the M9 strap under the bump pads little.
 
 Open:
-- Detailed routing took 2 h 30 min on run 10 and no change to its time has been tried. Its first
-  three passes rip up and route every tile whatever the markers (the router's schedule) and took
-  1 h 28 min; the later passes took 62 min, 26 of them in one pass that worked a few tiles on about
-  one thread. Samples of the router in run 9's rebuild (`runs/14_run9.rst`) put its time into
+- Detailed routing took 2 h 30 min on run 10, and 1 h 16 min with the same passes and markers in
+  its rebuild on a newer machine; no change to its time has been tried. Its first three passes rip
+  up and route every tile whatever the markers (the router's schedule) and took 1 h 28 min on run
+  10 (47 min in the rebuild); the later passes took 62 min, 26 of them in one pass that worked a few
+  tiles on about one thread. Samples of the router in run 9's rebuild (`runs/14_run9.rst`) put its time into
   routing and the spacing costs around each route (12 to 21% in one spacing-table look-up function)
   and under 2% into its DRC engine. From synthesis to final views run 10 took about 3 h 40 min on
   an idle machine, the first tree stage and the global route that was stopped not counted, and a
-  full sign-off run 52 min beside the own checks.
+  full sign-off run 52 min beside the own checks; the rebuild took about 2 h to GDS, and the release
+  run 56 min beside the own checks.
 - The hold ECO's route session holds every other net fixed, so it cannot move a kept wire to make
   room. It routed two buffers clean on runs 9 and 10; in a probe with run 8's 28 buffers two M2
   shorts between new and held nets stayed through all 65 passes (3 h 13 min on four threads), and
   the session stopped as it must (`runs/14_run9.rst`). Larger ECOs need the held nets near each
   change released, which is not written.
 - Setup has 4.0 ps to spare at SS by sign-off, on the path from `m_axis_tready` into the egress's
-  output registers; the flow read 10.5 ps there.
+  output registers; the flow read 10.5 ps there. Data path and capture clock are the same in both
+  reports. The port budget counts from the register nearest the mean clock arrival, which the flow
+  picks over SS, TT and FF loaded together and sign-off at SS alone, and sign-off's register is 6.5
+  ps later at SS. The flow's repair therefore judges port paths a few picoseconds apart from
+  sign-off (`runs/15_run10.rst`).
 - The bench shows that frames keep their scales while all three scale sets are held, but it does
   not observe the scale header's wait itself (an event log of the settings run shows it, 1,113
   cycles until the older frame's trailer).
 - Sign-off's DRC ran the kit's deck on 96 of the die's 480 windows, which it draws itself, and does
   not judge the 15 rules that stock blocks break too.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the last release and holds the earlier RTL (commit `e45c459`) with run 9's layout;
-its record is `runs/14_run9.rst`. Run 10 replaces it in this repository and is signed off, but
-`signoff run --release` has not been run on it.
+Release 1.3 holds the RTL of commit `950fcc7` with run 10's layout; its record is
+`runs/15_run10.rst`, with the rebuild and the release run. `signoff run signoff/kpd.toml --release`
+ran on the rebuilt final views at commit `cfa2166` and ended in SIGNOFF PASS: 31 checks pass, and
+frozen, antenna and levels are not applicable. Release 1.2 held the earlier RTL (commit `e45c459`)
+with run 9's layout.
 
-CI (`.ci/run`) passed on commit `e136223` in a fresh clone with an empty environment and HOME (34
-checks, 17 minutes, beside the own checks), and before it on `d488519` (16.5 minutes, beside the
-flow's placement stages). The commits after `e136223` change only the documents.
+CI (`.ci/run`) passed on commit `cfa2166` in a fresh clone with an empty environment and HOME (34
+checks, about 17 minutes, beside the flow's synthesis and placement). The commits after `cfa2166`
+change only the records and the documents.
 
 ## Using it
 
