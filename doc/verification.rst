@@ -37,8 +37,10 @@ settings              back-to-back frames with their own sizes, thresholds and s
                       scale packets after a complete one, all three scale sets held
 weights               a weight packet inside a frame, a reset inside a weight packet, a long packet,
                       a frame that starts inside a weight packet
-reset (two seeds)     resets in mid-cell, in mid-record and inside a packet, reset while idle after a
-                      settings change, the first beat after reset
+reset (two seeds)     resets in mid-cell, four of them one cycle apart so that the requantizer's
+                      pipeline is met in each state of its four-cycle cadence, resets in mid-record
+                      and inside a packet, reset while idle after a settings change, the first beat
+                      after reset
 truncate              frames closed early by a frame start and by short and long cells
 corners               ties, plateaus, the border, the threshold, a zero descriptor, best points in a
                       band's last columns and at the frame's end, descriptor writes against corner
@@ -67,14 +69,24 @@ twelve runs with a digest of every output in every cycle, and none changes an ou
   a cell only after every earlier cell of the frame has been written, so the last written cell is then
   the end cell itself.
 
-A stuck bit in the softmax's product tree (bit 13 of the third partial product, left out of the sum row)
-survived because it changes a score only when the product lies within 2^13 of a step of 2^24, which no
-cell had reached. The corners case now ends with a 2 x 2 frame whose four points have products within
-128 of a step, one above and one below a step in each of the two product lanes, and the mutant fails it.
+Some faults show only at one moment, and the cases are built to reach it:
 
-Another mutant, the sampler advancing without its corner read, survived once because no run made a
-descriptor write collide with a corner read. The corners case now forces such collisions, and the
-mutant fails it.
+* A stuck bit in the softmax's product tree (bit 13 of the third partial product, left out of the sum
+  row) changes a score only when the product lies within 2^13 of a step of 2^24. The corners case ends
+  with a 2 x 2 frame whose four points have products within 128 of a step, one above and one below a
+  step in each of the two product lanes, and this mutant fails it.
+* The sampler advancing without its corner read matters only when a descriptor write collides with a
+  corner read. The corners case forces such collisions, and this mutant fails it.
+* A requantizer stage valid that keeps its value through reset (``low_valid`` left out of the reset in
+  ``kpd_requant.sv``) matters only when the reset comes in the one cycle of four in which a channel
+  stands in that stage. The stage then passes one result out after the reset, and the descriptors of
+  points in the next frame are wrong at ``m_axis_tdata``. The reset case makes four resets in mid-cell,
+  300 to 303 cycles after the last accepted beat. Without random gaps they meet the requantizer in
+  each of its four states, and with seed 3 in three of them, the state that this fault needs among
+  them. This mutant fails both reset runs, each with eight mismatched descriptor beats in five point
+  records. With the reset left out of any one of the requantizer's six stage valids, the run without
+  random gaps fails; the run with seed 3 fails for four of them and passes with ``operand_valid`` or
+  ``round_valid`` kept through reset.
 
 Own checks
 ----------

@@ -494,22 +494,25 @@ def case_reset():
 
     stim.frame(peaks(6, 3))
 
-    # reset in mid-cell, the NPU finishing the cell
-    features = peaks(6, 3)
-    stim.frame(features, cells=12)
-    words = feature_words(features[2, 0])
-    for b in range(4):
-        stim.add(words[b], TUSER_FEATURE)
-    # Reset 300 cycles after the last beat, while band 0 of this frame is likely on its way out.
-    stim.reset(gap=300)
-    for b in range(4, 8):
-        stim.add(words[b], TUSER_FEATURE, tlast=b == 7)
-    for n in range(13, 15):
-        stim.cell(features[2, n - 12])
+    # Reset in mid-cell, the NPU finishing the cell, then the defaults after reset. The requantizer
+    # takes a channel every fourth cycle, so four resets one cycle apart find its pipeline in each
+    # of its four states, and the frame after each reset shows a result left over from before it.
+    for gap in range(300, 304):
+        features = peaks(6, 3)
+        stim.frame(features, cells=12)
+        words = feature_words(features[2, 0])
+        for b in range(4):
+            stim.add(words[b], TUSER_FEATURE)
+        # The first reset comes while band 0 of this frame is likely on its way out.
+        stim.reset(gap=gap)
+        for b in range(4, 8):
+            stim.add(words[b], TUSER_FEATURE, tlast=b == 7)
+        for n in range(13, 15):
+            stim.cell(features[2, n - 12])
+        stim.frame_size(6, 3)
+        stim.frame(peaks(6, 3))
 
-    # defaults after reset, reset after a frame
-    stim.frame_size(6, 3)
-    stim.frame(peaks(6, 3))
+    # reset after a frame
     stim.reset(gap=700)
 
     # reset inside a scale packet whose remaining data look like headers
@@ -532,9 +535,13 @@ def case_reset():
     for b in range(3):
         stim.add(short[b], TUSER_FEATURE, tlast=b == 2)
     text = [
-        "Identity weights with peaks in the logits. A reset before the fifth beat of the first cell of",
-        "row 2, 300 cycles after the last accepted beat, with the NPU finishing that cell and two more.",
-        "The resets come 300, 700 and 900 cycles after the last accepted beat, while records of the frame",
+        "Identity weights with peaks in the logits. Four times over, a reset before the fifth beat of the",
+        "first cell of row 2, with the NPU finishing that cell and two more, and then a frame on the",
+        "defaults. These resets come 300, 301, 302 and 303 cycles after the last accepted beat: the",
+        "requantizer takes a channel every fourth cycle, and a result that a reset leaves in its pipeline",
+        "would change the records of the frame after it. Without random gaps the four resets meet the",
+        "requantizer in each of its four states; with the gaps of seed 3 they meet three of them.",
+        "Later resets come 700 and 900 cycles after the last accepted beat, while records of the frame",
         "before are likely in flight (run with egress stalls to be sure of a half-sent record).",
         "A reset after ten data beats of a scale packet whose remaining 23 data beats look like headers",
         "(dropped, flag 3 on the next frame).",
