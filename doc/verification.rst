@@ -50,13 +50,15 @@ idle                  a long idle stretch, then a small frame
 ===================== =============================================================================
 
 Before every landing CI runs ``signoff`` for the bench, its mutants and coverage. The runs reach 99.6% of
-the RTL's lines and 99.2% of its branches (commit ``91fdbe8``).
+the RTL's lines and 99.3% of its branches (``make function`` at commit ``be227b2``).
 
 Mutants
 -------
 
-The mutant check passes, and four mutants survive it. Each was examined by simulating it over all
-twelve runs with a digest of every output in every cycle, and none changes an output:
+The mutant check passes (29 of 30 drawn over all modules, 17 of 20 in control logic, at commit
+``be227b2``), and four mutants survive it. Each was simulated over all twelve runs with a
+digest of every output in every cycle (the two reset runs again on the present reset case), and none
+changes an output:
 
 * ``kpd_select.sv``, a constant bit of ``FRONT_ALL`` inverted. The front is compared with the cell's
   column, which stays below 80, so 95 and 127 give the same answer.
