@@ -245,3 +245,23 @@ are run 10's figures (setup +4.0 ps, hold +10.0 ps, 40.7 mW, 11,826 um2). ``make
 passed every target on the same views with run 10's figures, the band latency of the final netlist
 included (1,533 cycles at worst, equal to the RTL's), and ``make liberty-check`` found every timing
 model within 1.65 ps of the block's flat timing at each corner.
+
+Second rebuild and release run
+------------------------------
+
+Commit ``be227b2`` gives the bench's reset case four mid-cell resets one cycle apart and changes no
+input of the flow. On another new machine the flow ran again from the committed files in an empty
+build folder, ``make synth`` with two threads and then ``make cts FLOW_THREADS=12`` and ``make final
+FLOW_THREADS=14``, with CI beside it for its first seven minutes. Detailed routing took 1 h 20 min
+(passes of 15.3, 18.6, 15.3, 8.7, 10.3, 1.8, 1.8 and 4.8 min) with run 10's marker counts after each
+pass, and a peak of 32.1 GB; from the floorplan to GDS took about 1 h 55 min. The final database and
+netlist give run 10's digests again (``35ebe316...``, ``c1e1bce7...``), and ``make views`` gave
+views byte-identical to the committed ones.
+
+``signoff run signoff/kpd.toml --release`` ran on these views at commit ``1228d72`` with nine jobs
+and ended in SIGNOFF PASS in 49 minutes: 31 checks pass, and frozen, antenna and levels are not
+applicable. The bench and gate-level runs include the new reset case (gatesim 24 of 24 items, the
+twelve runs on the synthesized and the final netlist), the mutant check found the same four
+survivors, the seven faults were planted and caught (1,628 s), and the record check found all 20
+figures within 2% of ``runs/signoff.csv``; they are run 10's figures (setup +4.0 ps, hold +10.0 ps,
+40.7 mW, 11,826 um2). The own checks were not run again: none reads the reset case.

@@ -471,3 +471,14 @@ Area is the standard-cell area without fill and taps.
      - 0
      - 11,826 (54.2%)
      - ``15_run10.rst``
+   * - 10 (second rebuild)
+     - ``1228d72``
+     - whole flow on another new machine, release sign-off
+     - the bench's reset case with four mid-cell resets (no RTL or flow input changed); run 10 byte for byte again, detailed routing 1 h 20 min; ``--release``: SIGNOFF PASS, gate-level runs of the new case on both netlists, figures within 2% of the record
+     - +4.0
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - 11,826 (54.2%)
+     - ``15_run10.rst``

@@ -30,10 +30,11 @@ hold buffers' four nets with every other net held as it was.
 `signoff run signoff/kpd.toml --record` ran in full on run 10's final views at commit `2887ea9`
 (both modes, SS, TT and FF, extracted parasitics) and ended in SIGNOFF PASS: 30 checks pass, and frozen, antenna, levels and record are not applicable
 (`runs/15_run10.rst`, `runs/signoff.csv`). `signoff/pending` is empty. The project's own checks pass
-on the same views. Release 1.3 is run 10: the whole flow ran again from the committed files on a new
-machine and gave the same final database, netlist and views byte for byte, and `signoff run
-signoff/kpd.toml --release` on those views at commit `cfa2166` ended in SIGNOFF PASS, with the seven
-faults of the own checks caught and every recorded figure within 2%. Every figure below is from run 10's final views unless it names another source.
+on the same views. Release 1.3 is run 10: the whole flow ran again from the committed files on two
+new machines and gave the same final database, netlist and views byte for byte each time, and
+`signoff run signoff/kpd.toml --release` on those views ended in SIGNOFF PASS at commit `cfa2166` and
+again at commit `1228d72`, whose bench has four mid-cell resets in the reset case (no RTL change),
+with the seven faults of the own checks caught and every recorded figure within 2%. Every figure below is from run 10's final views unless it names another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -114,6 +115,10 @@ Open:
   picks over SS, TT and FF loaded together and sign-off at SS alone, and sign-off's register is 6.5
   ps later at SS. The flow's repair therefore judges port paths a few picoseconds apart from
   sign-off (`runs/15_run10.rst`).
+- The reset case's four mid-cell resets meet the requantizer in each state of its four-cycle cadence
+  only in the run without random gaps; with seed 3 they meet three. With the reset left out of one
+  of the requantizer's six stage valids, the run without gaps fails for each of them, and the run
+  with seed 3 passes for `operand_valid` and `round_valid` (Verification, Mutants).
 - The bench shows that frames keep their scales while all three scale sets are held, but it does
   not observe the scale header's wait itself (an event log of the settings run shows it, 1,113
   cycles until the older frame's trailer).
@@ -123,14 +128,15 @@ Open:
 ## Release 1.3
 
 Release 1.3 holds the RTL of commit `950fcc7` with run 10's layout; its record is
-`runs/15_run10.rst`, with the rebuild and the release run. `signoff run signoff/kpd.toml --release`
-ran on the rebuilt final views at commit `cfa2166` and ended in SIGNOFF PASS: 31 checks pass, and
+`runs/15_run10.rst`, with both rebuilds and both release runs. `signoff run signoff/kpd.toml
+--release` ran on rebuilt final views at commit `cfa2166` and again at commit `1228d72`, after the
+reset case gained its four mid-cell resets, and ended in SIGNOFF PASS each time: 31 checks pass, and
 frozen, antenna and levels are not applicable. Release 1.2 held the earlier RTL (commit `e45c459`)
 with run 9's layout.
 
-CI (`.ci/run`) passed on commit `cfa2166` in a fresh clone with an empty environment and HOME (34
-checks, about 17 minutes, beside the flow's synthesis and placement). The commits after `cfa2166`
-change only the records and the documents.
+CI (`.ci/run`) passed on commit `be227b2` in a fresh clone with an empty environment and HOME (34
+checks, 6 min 48 s, beside the flow's placement and tree stages), and before it on `cfa2166` (about 17 minutes
+on the machine of that time). The commits after `be227b2` change only the records and the documents.
 
 ## Using it
 
